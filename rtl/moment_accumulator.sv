@@ -1,0 +1,510 @@
+module moment_accumulator
+  import dace_spf_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic op_valid,
+  input acc_op_t op_item,
+  output logic op_ready,
+  input logic em_rd_valid,
+  input label_t em_rd_label,
+  output logic em_rd_ready,
+  output logic em_rd_data_valid,
+  output logic [255:0] em_rd_data,
+  output logic tr_valid,
+  output logic [255:0] tr_record,
+  input logic tr_ready,
+  output logic acc_done_valid,
+  output logic [15:0] acc_done_truncated
+);
+
+  localparam logic [19:0] COUNT_MAX = '1;
+
+  // op kinds
+  logic offer_acc;
+  logic offer_fold;
+  logic offer_marker;
+
+  assign offer_acc = op_item.kind == OP_ACC;
+  assign offer_fold = op_item.kind == OP_FOLD;
+  assign offer_marker = !offer_acc && !offer_fold;
+
+  // op registers
+  logic read_fold;
+  label_t read_label;
+  logic read_fresh;
+  run_t read_run;
+  logic [15:0] read_frame;
+  logic [5:0] read_span;
+
+  label_t stage_label;
+  logic stage_fold;
+  logic stage_fresh;
+  run_t stage_run;
+  logic [15:0] stage_frame;
+  logic [5:0] stage_span;
+  logic [31:0] stage_sum_y;
+
+  // pipeline flags, issue at edge c
+  logic issued;
+  logic reading;
+  logic acc_compute;
+  logic fold_first;
+  logic fold_wait;
+  logic fold_merge;
+  logic fold_rebase;
+
+  // issue spacing
+  logic [2:0] since_issue;
+  logic last_was_fold;
+  logic spacing_ok;
+
+  // queue room for truncated pieces
+  logic [1:0] piece_credits_used;
+  logic [1:0] pieces_needed;
+  logic credit_ok;
+
+  // macro inputs
+  logic mem_en;
+  logic mem_we;
+  logic mem_emitter;
+  label_t mem_addr;
+  logic [63:0] mem_rdata [4];
+  moment_record_t write_q;
+  label_t write_addr;
+
+  // issue decision
+  logic issue_possible;
+  logic write_load;
+  logic second_load;
+  logic issue;
+  logic pipe_empty;
+  logic marker_done;
+  logic emitter_grant;
+
+  always_comb begin
+    if (last_was_fold) begin
+      spacing_ok = since_issue >= 3'd4 && (offer_acc || since_issue >= 3'd5);
+    end else begin
+      spacing_ok = since_issue >= 3'd2;
+    end
+  end
+
+  assign pieces_needed = offer_fold ? 2'd2 : 2'd1;
+  assign credit_ok = {1'b0, piece_credits_used} + {1'b0, pieces_needed} <= 3'd2;
+  assign write_load = acc_compute || fold_rebase;
+  assign issue_possible = spacing_ok && credit_ok && !write_load && !second_load;
+  assign issue = op_valid && !offer_marker && issue_possible;
+
+  assign pipe_empty = !(issued || reading || acc_compute || fold_first || fold_wait || fold_merge || fold_rebase || (mem_en && mem_we));
+  assign marker_done = op_valid && offer_marker && pipe_empty && piece_credits_used == 2'd0;
+  assign op_ready = offer_marker ? pipe_empty && piece_credits_used == 2'd0 : issue_possible;
+
+  assign em_rd_ready = !write_load && !second_load && !issue;
+  assign emitter_grant = em_rd_valid && em_rd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_issue <= 3'd7;
+      last_was_fold <= 1'b0;
+    end else if (issue) begin
+      since_issue <= 3'd1;
+      last_was_fold <= offer_fold;
+    end else if (since_issue != 3'd7) begin
+      since_issue <= since_issue + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+      reading <= 1'b0;
+      acc_compute <= 1'b0;
+      fold_first <= 1'b0;
+      fold_wait <= 1'b0;
+      fold_merge <= 1'b0;
+      fold_rebase <= 1'b0;
+    end else begin
+      issued <= issue;
+      reading <= issued;
+      acc_compute <= reading && !stage_fold;
+      fold_first <= reading && stage_fold;
+      fold_wait <= fold_first;
+      fold_merge <= fold_wait;
+      fold_rebase <= fold_merge;
+    end
+  end
+
+  // op in the read stage, sampled every cycle and used after an issue
+  always_ff @(posedge clk) begin
+    read_fold <= offer_fold;
+    read_label <= op_item.label;
+    read_fresh <= op_item.fresh;
+    read_run <= op_item.run;
+    read_frame <= op_item.frame;
+    read_span <= op_item.span;
+  end
+
+  // op in the compute stage, held until the next op reaches it
+  always_ff @(posedge clk) begin
+    if (issued) begin
+      stage_label <= read_label;
+      stage_fold <= read_fold;
+      stage_fresh <= read_fresh;
+      stage_run <= read_run;
+      stage_frame <= read_frame;
+      stage_span <= read_span;
+    end
+  end
+
+  // run product, ready in the compute cycle
+  always_ff @(posedge clk) begin
+    stage_sum_y <= stage_run.s * stage_run.y;
+  end
+
+  // macro access, one per edge; a fold reads record b first
+  assign second_load = reading && stage_fold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_en <= 1'b0;
+      mem_we <= 1'b0;
+      mem_emitter <= 1'b0;
+      mem_addr <= '0;
+    end else begin
+      mem_en <= write_load || second_load || issue || emitter_grant;
+      mem_we <= write_load;
+      mem_emitter <= emitter_grant;
+      if (write_load) begin
+        mem_addr <= acc_compute ? stage_label : write_addr;
+      end else if (second_load) begin
+        mem_addr <= stage_label;
+      end else if (issue) begin
+        mem_addr <= offer_acc ? op_item.label : op_item.from_label;
+      end else begin
+        mem_addr <= em_rd_label;
+      end
+    end
+  end
+
+  sram_1p_512x64 u_moment0 (
+    .clk(clk),
+    .en(mem_en),
+    .we(mem_we),
+    .addr(mem_addr),
+    .wdata(write_q[63:0]),
+    .rdata(mem_rdata[0])
+  );
+
+  sram_1p_512x64 u_moment1 (
+    .clk(clk),
+    .en(mem_en),
+    .we(mem_we),
+    .addr(mem_addr),
+    .wdata(write_q[127:64]),
+    .rdata(mem_rdata[1])
+  );
+
+  sram_1p_512x64 u_moment2 (
+    .clk(clk),
+    .en(mem_en),
+    .we(mem_we),
+    .addr(mem_addr),
+    .wdata(write_q[191:128]),
+    .rdata(mem_rdata[2])
+  );
+
+  sram_1p_512x64 u_moment3 (
+    .clk(clk),
+    .en(mem_en),
+    .we(mem_we),
+    .addr(mem_addr),
+    .wdata(write_q[255:192]),
+    .rdata(mem_rdata[3])
+  );
+
+  // capture next to the macros
+  moment_record_t read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= {mem_rdata[3], mem_rdata[2], mem_rdata[1], mem_rdata[0]};
+  end
+
+  // The write register always holds the newest write, so a read of its
+  // address takes it instead of the macro data, whether or not the write
+  // has reached the macro yet.
+  logic last_read;
+  logic last_read_emitter;
+  label_t last_read_addr;
+  logic forward_hit;
+  logic write_full;
+  logic merge_load;
+  moment_record_t record_in;
+
+  assign merge_load = acc_compute || fold_merge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_read <= 1'b0;
+      last_read_emitter <= 1'b0;
+      last_read_addr <= '0;
+      forward_hit <= 1'b0;
+      write_full <= 1'b0;
+      write_addr <= '0;
+      em_rd_data_valid <= 1'b0;
+    end else begin
+      last_read <= mem_en && !mem_we;
+      last_read_emitter <= mem_en && !mem_we && mem_emitter;
+      last_read_addr <= mem_addr;
+      if (merge_load) begin
+        forward_hit <= last_read && last_read_addr == stage_label;
+        write_full <= 1'b1;
+        write_addr <= stage_label;
+      end else begin
+        forward_hit <= last_read && write_full && last_read_addr == write_addr;
+      end
+      em_rd_data_valid <= last_read_emitter;
+    end
+  end
+
+  always_comb begin
+    record_in = forward_hit ? write_q : read_q;
+    record_in.pad0 = 1'b0;
+    record_in.pad1 = '0;
+    record_in.pad2 = '0;
+    record_in.pad3 = '0;
+  end
+
+  assign em_rd_data = record_in;
+
+  // record b of a fold, also the second piece place
+  moment_record_t hold_b;
+  logic [5:0] hold_b_age;
+  logic hold_b_empty;
+  logic hold_b_trunc;
+
+  // rebase of the younger record
+  logic [35:0] young_sum;
+  logic [5:0] rebase_delta;
+
+  // merge of x (the record read last) with y (the run, or record b)
+  moment_record_t run_record;
+  moment_record_t merge_y;
+  logic [15:0] x_age;
+  logic [5:0] x_age_low;
+  logic [5:0] y_age;
+  logic x_trunc;
+  logic x_empty;
+  logic y_empty;
+  logic x_older;
+  logic [5:0] age_delta;
+  logic [20:0] count_total;
+  logic saturate;
+  logic [35:0] product_value;
+  logic [5:0] product_age;
+  logic [41:0] frame_product;
+  logic [41:0] frame_base;
+  logic [41:0] frame_addend;
+  logic [41:0] frame_sum;
+  logic [6:0] x_span_rebased;
+  logic [6:0] y_span_rebased;
+  moment_record_t merged;
+  moment_record_t merge_result;
+
+  always_comb begin
+    run_record = '0;
+    run_record.count = {11'd0, stage_run.n};
+    run_record.sum = {12'd0, stage_run.s};
+    run_record.sum_x = {12'd0, stage_run.sx};
+    run_record.first_frame = stage_frame;
+    run_record.sum_y = {12'd0, stage_sum_y};
+    run_record.xmin = stage_run.xs;
+    run_record.xmax = stage_run.xe;
+    run_record.ymin = stage_run.y;
+    run_record.ymax = stage_run.y;
+  end
+
+  assign merge_y = stage_fold ? hold_b : run_record;
+  assign x_age = stage_frame - record_in.first_frame;
+  assign x_age_low = stage_frame[5:0] - record_in.first_frame[5:0];
+  assign y_age = stage_fold ? hold_b_age : 6'd0;
+  assign x_trunc = record_in.count != '0 && x_age >= {10'd0, stage_span} && !(stage_fresh && !stage_fold);
+  assign x_empty = record_in.count == '0 || x_trunc || (stage_fresh && !stage_fold);
+  assign y_empty = stage_fold && hold_b_empty;
+  assign x_older = x_age_low >= y_age;
+  assign age_delta = x_older ? x_age_low - y_age : y_age - x_age_low;
+  assign count_total = {1'b0, record_in.count} + {1'b0, merge_y.count};
+  assign saturate = record_in.saturated || merge_y.saturated || count_total[20];
+
+  // One product serves the age term of an accumulation and, a cycle after a
+  // fold merge, the rebase term of the younger record. The two never fall in
+  // the same cycle.
+  assign product_value = fold_rebase ? young_sum : {12'd0, stage_run.s};
+  assign product_age = fold_rebase ? rebase_delta : x_age_low;
+  assign frame_product = product_value * product_age;
+  assign frame_base = fold_rebase ? write_q.sum_frame : record_in.sum_frame;
+  assign frame_addend = (stage_fold && !fold_rebase) ? merge_y.sum_frame : frame_product;
+  assign frame_sum = frame_base + frame_addend;
+  assign x_span_rebased = {1'b0, record_in.span} + (x_older ? 7'd0 : {1'b0, age_delta});
+  assign y_span_rebased = {1'b0, merge_y.span} + (x_older ? {1'b0, age_delta} : 7'd0);
+
+  // a saturated merge keeps the sums of record x
+  always_comb begin
+    merged = record_in;
+    if (saturate) begin
+      merged.count = COUNT_MAX;
+      merged.saturated = 1'b1;
+    end else begin
+      merged.count = count_total[19:0];
+      merged.sum = record_in.sum + merge_y.sum;
+      merged.sum_x = record_in.sum_x + merge_y.sum_x;
+      merged.sum_y = record_in.sum_y + merge_y.sum_y;
+      merged.sum_frame = frame_sum;
+    end
+    if (!x_older) begin
+      merged.first_frame = merge_y.first_frame;
+    end
+    merged.span = x_span_rebased > y_span_rebased ? x_span_rebased[5:0] : y_span_rebased[5:0];
+    if (merge_y.xmin < record_in.xmin) begin
+      merged.xmin = merge_y.xmin;
+    end
+    if (merge_y.xmax > record_in.xmax) begin
+      merged.xmax = merge_y.xmax;
+    end
+    if (merge_y.ymin < record_in.ymin) begin
+      merged.ymin = merge_y.ymin;
+    end
+    if (merge_y.ymax > record_in.ymax) begin
+      merged.ymax = merge_y.ymax;
+    end
+  end
+
+  always_comb begin
+    if (x_empty && y_empty) begin
+      merge_result = '0;
+    end else if (x_empty) begin
+      merge_result = merge_y;
+    end else if (y_empty) begin
+      merge_result = record_in;
+    end else begin
+      merge_result = merged;
+    end
+  end
+
+  // fold rebase operands, used one cycle after the merge
+  always_ff @(posedge clk) begin
+    if (fold_merge) begin
+      young_sum <= x_older ? merge_y.sum : record_in.sum;
+      rebase_delta <= (x_empty || y_empty || saturate) ? 6'd0 : age_delta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_load) begin
+      write_q <= merge_result;
+    end else if (fold_rebase) begin
+      write_q.sum_frame <= frame_sum;
+    end
+  end
+
+  // truncated pieces in two places, record a before record b
+  moment_record_t piece;
+  logic piece_full;
+  logic hold_b_piece;
+  logic piece_first;
+  logic acc_piece;
+  logic take_piece;
+  logic take_hold_b;
+  logic piece_out;
+  logic hold_b_out;
+  logic piece_release;
+
+  assign acc_piece = acc_compute && x_trunc;
+  assign take_piece = (acc_piece && !piece_full) || (fold_merge && x_trunc);
+  assign take_hold_b = fold_first || (acc_piece && piece_full);
+
+  always_ff @(posedge clk) begin
+    if (take_hold_b) begin
+      hold_b <= record_in;
+    end
+    if (fold_first) begin
+      hold_b_age <= x_age[5:0];
+      hold_b_trunc <= record_in.count != '0 && x_age >= {10'd0, stage_span};
+      hold_b_empty <= record_in.count == '0 || x_age >= {10'd0, stage_span};
+    end
+    if (take_piece) begin
+      piece <= record_in;
+    end
+  end
+
+  assign tr_valid = piece_full || hold_b_piece;
+  assign tr_record = (piece_full && (piece_first || !hold_b_piece)) ? piece : hold_b;
+  assign piece_out = tr_ready && piece_full && (piece_first || !hold_b_piece);
+  assign hold_b_out = tr_ready && hold_b_piece && !(piece_full && piece_first);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      piece_full <= 1'b0;
+      hold_b_piece <= 1'b0;
+      piece_first <= 1'b0;
+    end else begin
+      if (take_piece) begin
+        piece_full <= 1'b1;
+      end else if (piece_out) begin
+        piece_full <= 1'b0;
+      end
+      if (acc_piece && piece_full) begin
+        hold_b_piece <= 1'b1;
+      end else if (fold_merge && hold_b_trunc) begin
+        hold_b_piece <= 1'b1;
+      end else if (hold_b_out) begin
+        hold_b_piece <= 1'b0;
+      end
+      if (take_piece) begin
+        piece_first <= !hold_b_piece || hold_b_out;
+      end else if (acc_piece && piece_full) begin
+        piece_first <= 1'b1;
+      end
+    end
+  end
+
+  // Every op reserves room for the pieces it can make when it issues, so a
+  // piece never waits inside the pipeline.
+  assign piece_release = (acc_compute && !x_trunc) || (fold_merge && !x_trunc);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      piece_credits_used <= 2'd0;
+    end else begin
+      piece_credits_used <= piece_credits_used + (issue ? pieces_needed : 2'd0) - {1'b0, piece_release}
+        - {1'b0, fold_merge && !hold_b_trunc} - {1'b0, piece_out} - {1'b0, hold_b_out};
+    end
+  end
+
+  // frame done answer
+  logic [15:0] piece_count;
+  logic piece_made;
+
+  assign piece_made = acc_piece || (fold_merge && x_trunc) || (fold_merge && hold_b_trunc);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done_valid <= 1'b0;
+      piece_count <= '0;
+    end else begin
+      acc_done_valid <= marker_done;
+      if (acc_done_valid) begin
+        piece_count <= '0;
+      end else if (piece_made) begin
+        if (fold_merge && x_trunc && hold_b_trunc) begin
+          piece_count <= piece_count >= 16'hFFFE ? 16'hFFFF : piece_count + 16'd2;
+        end else if (piece_count != '1) begin
+          piece_count <= piece_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign acc_done_truncated = piece_count;
+
+endmodule
