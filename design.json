@@ -1,0 +1,109 @@
+{
+  "top": "dace_spf",
+  "files": [
+    "rtl/dace_spf_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_2p_512x16.sv",
+    "rtl/pixel_fifo.sv",
+    "rtl/stream_parser.sv",
+    "rtl/run_extractor.sv",
+    "rtl/label_pool.sv",
+    "rtl/union_find.sv",
+    "rtl/run_list.sv",
+    "rtl/prev_frame_loader.sv",
+    "rtl/label_resolver.sv",
+    "rtl/moment_accumulator.sv",
+    "rtl/spot_flush.sv",
+    "rtl/spot_fifo.sv",
+    "rtl/dace_spf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dace_spf_tb",
+    "files": [
+      "tb/dace_spf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=labels",
+      "+test=config",
+      "+test=overflow",
+      "+test=resets",
+      "+test=saturation",
+      "+test=series",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dace_spf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "thesis on a star tracker pre-processing pipeline, section 6.2.2"
+    ]
+  }
+}
