@@ -1,0 +1,247 @@
+======================
+Dace-SPF design review
+======================
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it step by step: the labeling
+and flush hazards, limits and error cases, resets and mode changes, area and
+pin counts against the floorplan, and the timing budgets across boundaries and
+corners. Only faults that a case could show were kept. The findings DR-1 to
+DR-21 and their fixes are in the specification.
+
+A second review of the fixed plan worked six further cases through the units,
+the flush timing and the reset rules. Its findings SR-1 to SR-6 changed the
+closure, the output FIFO, the loader, the fold and the frame tags, and each
+fix is in the specification. The last column names the runs of the
+top-level testbench, or the flow run, that cover a finding, and reads "open"
+until that test exists.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 38 8 36 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - A run overlaps a new label of the row above and an older label of the
+       previous frame. It keeps the new label while the union links that
+       label under the older one, so its pixels go to a non-root record and a
+       third overlap overwrites the first link.
+     - serious
+     - The run's own label is rewritten with the held entries at each union,
+       each further union pairs with the current label, and the final label
+       goes to the run list, the current row and the accumulator.
+     - ``labels``, ``workload``
+
+   * - DR-2
+     - A freed label keeps its old parent, so a new spot that reuses it is
+       folded into an unrelated spot. After power-up random parents can form
+       a cycle that a find never leaves.
+     - serious
+     - A run that takes a new label writes it as a live root, each
+       free clears the live bit, and after a core reset all entries are
+       cleared before pix_ready rises.
+     - ``overflow``, every run (clear after reset)
+
+   * - DR-3
+     - At a frame end a label waiting in the allocation queue still holds an
+       old spot's record, and the flush emits and frees it a second time.
+       Labels allocated in the next frame before the sweep reaches them are
+       treated the same way.
+     - serious
+     - A label becomes live only when a run takes it, and closure acts only
+       on live roots left untouched by the finished frame.
+     - ``labels``, ``workload``
+
+   * - DR-4
+     - The spots of the last frame of a series are never flushed, and a new
+       series starting at frame 0 links to the old run list with a wrapped
+       frame difference.
+     - serious
+     - A series ends at an end-of-series packet, a frame number jump, an
+       aborted frame or a core or pix reset. The flush then closes every open
+       spot and the previous list is empty.
+     - ``series``, every run (ends with an end of series)
+
+   * - DR-5
+     - A flush that reads and later writes entries races with the next
+       frame. A span cut made late includes rows of the next frame, and a
+       late write from the sweep undoes a union made meanwhile.
+     - serious
+     - The span cut is made in the accumulator at the operation that crosses
+       it, and the sweep writes only non-roots while unions write only roots.
+     - ``workload``, ``config``
+
+   * - DR-6
+     - A pix reset loses beats in the input FIFO, so the parser shifts the
+       frame, swallows the next header and drops a frame. A tx or core reset
+       cuts a four-word record.
+     - serious
+     - A pix reset marks the next beat, so the parser aborts the frame and
+       hunts. The output FIFO moves whole records, and a cut record is
+       completed with aborted words.
+     - ``resets``
+
+   * - DR-7
+     - A feature that is above threshold in every frame keeps unioning new
+       labels into itself and never closes, so the pool runs out after about
+       250 frames.
+     - serious
+     - Each entry records the frame in which it was linked, and the sweep
+       after a frame frees every non-root linked before that frame.
+     - ``labels``
+
+   * - DR-8
+     - The reset synchronizers sit in the scan chains, so the first 0 shifted
+       into a last stage resets its domain in the middle of the shift.
+     - serious
+     - In test mode each reset synchronizer passes its port straight
+       through, and the reset ports are held deasserted during shift.
+     - open
+   * - DR-9
+     - A flush that reads 400 records and then sweeps a second time needs
+       about 1,390 cycles against the 1,100-cycle bound.
+     - serious
+     - Closure is decided from the parent writes alone, without record reads,
+       and the emitter reads only closed records.
+     - ``workload``
+
+   * - DR-10
+     - 400 emitted spots are 1,600 words, 1,472 core cycles at the port's
+       rate, which no flush design can fit in 1,100 cycles.
+     - serious
+     - The bound holds for up to 250 spots with spot_ready high. Beyond that
+       the emitter runs on at the port's pace and frees each root after its
+       read.
+     - ``workload``, ``overflow``
+
+   * - DR-11
+     - Fast-corner cell delay is 0.45 to 0.5 of the slow corner's, so a tree
+       of 3.0 ns at slow is about 1.4 ns at fast, below the 2.4 ns window.
+     - serious
+     - The windows are met at the slow corner. At the fast corner the three
+       trees are held to a common fast-to-slow ratio within 10%, and the
+       absolute window stays open with its figure.
+     - open
+   * - DR-12
+     - A macro data hold of about 1.0 ns against a 0.34 ns register
+       clock-to-output misses by about 0.72 ns at slow and 0.27 ns at fast on
+       each data pin, about 890 delay cells in all, with no budget.
+     - serious
+     - Macro clock pins are tapped about 0.3 ns early, and delay cells are
+       placed on the register side, budgeted at 2.5% of standard-cell area.
+     - open
+   * - DR-13
+     - The accumulator writes three cycles after its read, so two runs of one
+       spot in one row read a stale record.
+     - minor
+     - Reads forward from both pending writes.
+     - ``labels``, ``workload``
+
+   * - DR-14
+     - A configuration change between frames would judge the previous
+       frame's spots, flushed during the next frame, with the new minimum
+       size and span.
+     - minor
+     - The flush uses the configuration its frame was processed with.
+     - ``config``
+
+   * - DR-15
+     - At the frame number wrap an unsigned compare picks the wrong first
+       frame.
+     - minor
+     - Frame differences are taken modulo 2\ :sup:`16`.
+     - ``series``
+
+   * - DR-16
+     - The sums overflow once a spot passes 2\ :sup:`20` pixels.
+     - minor
+     - The pixel count saturates with a flag that freezes the sums.
+     - ``saturation``
+
+   * - DR-17
+     - A 20-bit minimum size does not fit in a header beat beside the sync
+       word and type.
+     - minor
+     - The configuration travels in a payload beat.
+     - ``config``
+
+   * - DR-18
+     - In shift the port outputs toggle and the FIFO pointers end arbitrary.
+     - minor
+     - pix_ready and spot_valid are held low in test mode, and the resets are
+       asserted while test_mode changes.
+     - open
+   * - DR-19
+     - The planned outline was 1.58:1, not 1.6:1.
+     - minor
+     - The die is a 1.6:1 rectangle sized from the synthesized area, with the
+       core 20 um inside, rounded to the site grid.
+     - open
+   * - DR-20
+     - The core_clk pin lay over a macro.
+     - minor
+     - The pin sits in the gap between u_runs_a1 and u_moment0.
+     - open
+   * - DR-21
+     - The unit estimates summed to 28,500 cells, not 31,000.
+     - minor
+     - The list was completed, and the core is sized from the first
+       synthesis.
+     - open
+   * - SR-1
+     - With 250 spots, a sweep of 512 cycles followed by emission through a
+       two-record FIFO takes about 1,840 cycles, and emission alone about
+       1,330.
+     - serious
+     - The closed-root maps are kept from the parent writes during the frame,
+       emission starts at the frame end beside the sweep, and the output FIFO
+       holds four records, so the port sets the pace at about 924 cycles.
+     - ``workload``, ``overflow``
+
+   * - SR-2
+     - Unions in one frame leave a parent chain of 24 labels, and loading a
+       later row needs 300 reads against a row time of 117 core cycles.
+     - serious
+     - Each find of the loader writes its root into each non-root on its
+       path, so a chain is walked in full once.
+     - ``labels``
+
+   * - SR-3
+     - Row 0 of the previous frame can only be read after the banks swap, one
+       beat before row 0 arrives, so its runs are either unlinked or stall the
+       link.
+     - serious
+     - Row 0 is preloaded during row 255 from the bank being written, in
+       cycles without a run write, and later unions are applied to it.
+     - ``labels``, ``workload``
+
+   * - SR-4
+     - A fold tests only the record folded into, so a piece can hold one frame
+       more than the longest span, and at a span of 63 the span field
+       overflows.
+     - serious
+     - Both records are tested before a fold, each failing record is sent as
+       a truncated piece, and only the rest is folded.
+     - ``workload``, ``config``, model self-test
+
+   * - SR-5
+     - After a frame number jump, tags taken from the frame number modulo 4
+       are equal for old spots and the first labels of the new series, so the
+       series-end flush closes growing spots or keeps finished ones.
+     - serious
+     - Tags come from an internal frame sequence counter that advances at
+       each frame start, so the new series always has a tag that no open label carries.
+     - ``series``, ``resets``
+
+   * - SR-6
+     - A tx reset alone clears the output register and the word position, so
+       a record half taken by the packer can no longer be completed.
+     - serious
+     - The output register, spot_valid and the word position are reset only
+       when tx and core resets are asserted together, and power-up asserts
+       both.
+     - ``resets``

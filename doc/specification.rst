@@ -1,0 +1,992 @@
+=======================
+Dace-SPF specification
+=======================
+
+Dace-SPF finds three-dimensional spots in the count stream of one 256 x 256
+readout chip of a hybrid pixel module. It compares each pixel of a frame with
+a threshold, forms the foreground runs of each row, labels runs that touch
+within the frame and across consecutive frames, accumulates the moments of
+the spots, and sends each spot as a 256-bit record once a frame has passed
+without extending it. The block is the hardened level ``dace_spf``, built flat
+in IHP SG13G2 with ten SRAM macros and run at 115 MHz. The chip top places it
+four times, with the pixel receiver on the west and the spot packer on the
+east.
+
+Ports, packet and record formats, and the outcome of requests that can meet
+on one address or resource are given in the interface specification. This
+document describes how the block produces that behaviour and derives its
+sizes and margins.
+
+Data flow
+=========
+
+Beats of four 16-bit counts enter through an asynchronous FIFO from pix_clk
+into core_clk. Everything from the parser to the flush runs on core_clk at
+four pixels a cycle. Finished records cross into tx_clk through a second
+asynchronous FIFO and leave as four 64-bit words.
+
+.. table:: Units
+
+   =====================  ======================  ============  ==========================================================
+   unit                   module                  clock         function
+   =====================  ======================  ============  ==========================================================
+   input FIFO             ``pixel_fifo``          pix to core   16 x 64-bit asynchronous FIFO in flops, pix_ready
+   parser                 ``stream_parser``       core          packet framing, sync hunt, configuration, frame and row
+                                                                counters, series continuity
+   run extractor          ``run_extractor``       core          threshold, runs of each row with partial moments
+   label resolver         ``label_resolver``      core          overlap compare, label choice, unions, frame sequence
+   label pool             ``label_pool``          core          512 labels, allocation and return
+   union-find engine      ``union_find``          core          parent table in two 2P macros, finds, write arbitration
+   run lists              ``run_list``            core          run lists of the current and previous frame
+   loader                 ``prev_frame_loader``   core          next row of the previous frame, finds, compression
+   moment accumulator     ``moment_accumulator``  core          256-bit record per label, accumulations, folds, span cut
+   closure and flush      ``spot_flush``          core          closed-root maps, emitter, freeing sweep, trailer
+   output FIFO            ``spot_fifo``           core to tx    four record slots of four words, spot port
+   =====================  ======================  ============  ==========================================================
+
+Wrappers hold all kit cells that the RTL names: ``sram_1p_512x64``,
+``sram_2p_512x16``, ``clock_gate`` (sg13g2_slgcp_1 with its test enable on
+scan_en), ``clock_mux`` (one sg13g2_mux2_2), ``sync_cell`` (two flops) and
+``reset_sync`` (two flops, with a ``clock_mux`` that passes the reset port
+through in test mode and keeps the reset net free of glitches).
+
+Labeling follows the connected component labeling of the thesis on a star
+tracker pre-processing pipeline, section 6.2.2, carried across frames as
+described under `Derivation from the reference`_. Two runs overlap when their
+column ranges share at least one column. A run is connected to each
+overlapping run of the previous row of its frame and of the same row of the
+previous frame of its series, which is 6-connectivity in x, y and frame.
+
+Units
+=====
+
+Input FIFO
+----------
+
+The FIFO holds 16 entries of a 64-bit beat and a mark bit in flops. Its write
+side and storage run on pix_clk and its read side on core_clk, with Gray
+pointers passed through two-flop synchronizers. Each entry is written through
+a clock gate of its own, which replaces the write multiplexers. pix_ready comes
+from a register that looks one write ahead. It is high when an entry will be
+free, both sides are out of reset and the core has finished its parent table
+clear after reset (core_ready, synchronized into pix_clk), and it is forced
+low while test_mode is 1.
+
+A reset of either domain empties the FIFO on both sides. The first beat
+written after such a reset carries the mark. After a pix reset the parser
+reads the mark as a break in the stream, and after a core reset the parser is
+already hunting.
+
+.. table:: Input FIFO state
+
+   ==================  ======  ========  ==============================================
+   state               width   domain    content
+   ==================  ======  ========  ==============================================
+   storage             16x65   pix       beat and mark bit
+   write pointer       5       pix       Gray count
+   read pointer        5       core      Gray count
+   ready register      1       pix       pix_ready before the test mode gate
+   mark pending        1       pix       set by reset, cleared by the first write
+   pointer copies      5, 5    both      each pointer synchronized into the other domain
+   core ready copy     1       pix       core_ready synchronized into pix_clk
+   ==================  ======  ========  ==============================================
+
+Parser
+------
+
+The parser frames packets, keeps the configuration, counts rows and columns,
+and decides where a series ends. Between packets it expects a header. A beat
+that is not a valid header starts a hunt, in which beats are discarded and
+counted until a valid header arrives. The parser also hunts after a core reset
+and after a marked beat.
+
+A configuration packet loads the pending configuration. At the next frame
+header the pending values are copied into the frame start, which carries them
+through the pipeline, so all units and the flush of a frame use the values
+that the frame was processed with.
+
+The parser holds the end of frame f until the next frame or end-of-series
+header, because only that header shows whether the series continues. A frame
+header numbered f + 1 (modulo 2\ :sup:`16`) continues the series. Any other
+number, an end-of-series header, a marked beat and a core or pix reset end it.
+A marked beat inside a frame aborts the frame at once. The open run is
+discarded, no row end is sent for the cut row, and the frame is closed as
+aborted, which also ends the series.
+
+.. table:: Parser state
+
+   =====================  ======  ===========================================================
+   state                  width   content
+   =====================  ======  ===========================================================
+   packet state           2       hunt, idle, configuration payload, frame payload
+   pending configuration  42      threshold, minimum size, longest span
+   frame number           16      number of the last frame header
+   frame open             1       a frame has started and its end is not yet sent
+   series start           1       the next frame starts a series
+   mark handled           1       the marked beat has been acted on
+   row, column            8, 6    position of the next pixel beat
+   hunt count             16      beats discarded since the last frame end, saturating
+   =====================  ======  ===========================================================
+
+Run extractor
+-------------
+
+The extractor compares the four counts of a beat with the threshold (a pixel
+is foreground when its count is at least the threshold) and extends or closes
+runs across beats. A run is closed by a background pixel or by the end of the
+row. For each run it forms the row y, first and last column xs and xe, pixel
+count n (9 bits), sum of counts s (24 bits) and sum of count times column sx
+(32 bits). One beat can close three runs (a run carried in and two that
+start in the beat, in the last beat of a row), and the extractor passes one
+item a cycle to the resolver through a two-entry queue, holding its input
+meanwhile. Dropped runs take no cycle, so a row takes at most 64 + 33 cycles.
+
+Only the first RUNS_PER_ROW runs of a row, in ascending x, are passed on.
+Later runs of that row are discarded with their pixels and counted as row
+drops. A row end marker follows the runs of each complete row.
+
+.. table:: Run extractor state
+
+   ===================  =============  ================================================
+   state                width          content
+   ===================  =============  ================================================
+   threshold            16             threshold of the frame
+   input stage          4 x 41         counts, foreground bits and count times x
+   open run             8, 9, 24, 32   xs, n, s and sx of the run carried between beats
+   run count            6              runs passed on in the row
+   row drops            16             runs discarded in the frame, saturating
+   ===================  =============  ================================================
+
+Label resolver
+--------------
+
+The resolver holds three sets of up to RUNS_PER_ROW runs, each entry holding
+xs, xe and a 9-bit label (25 bits). P holds the previous row of the frame, C
+the current row and F the same row of the previous frame. A fourth set, N,
+is held in the loader and holds the next row of the previous frame. At a row end C moves to P, N
+moves to F and C is cleared. At a frame start P is cleared, F takes row 0 of
+the previous frame, and the frame sequence counter advances.
+
+Every held label is a root. A run is compared with all entries of P and F in
+one cycle and takes the label of the leftmost overlapping entry of P, else of
+the leftmost overlapping entry of F, else a new label from the pool. Then, one
+union a cycle, while some overlapping entry of P or F (P in ascending x first,
+then F) holds a label other than the run's current label, the two labels are
+united. The smaller label a survives and the larger b is linked under it.
+In the same cycle every held entry equal to b, the run's own label and the
+labels pending in the loader are rewritten to a, so held and pending labels
+stay roots. When no union is left, the resolver writes the run's root entry
+with the live bit and the current tag, issues the run's accumulation, appends
+the run to C and writes it to the run list. A run with no union takes one
+cycle, and a run with k unions takes k + 2 cycles. Operations pass to the
+accumulator through a two-entry queue, so the resolver runs at the
+accumulator's pace. At a row end and at a frame start the resolver waits
+until the loader has filled N.
+
+A run that needs a new label while the pool is empty is dropped. It is not
+held, listed or accumulated, and is counted as a pool drop. A run beyond the
+1,024th of a frame is labeled and accumulated but not listed, and is counted
+as a list drop.
+
+After its last parent write of a frame, and before any parent write of the
+next, the resolver presents the frame end with the frame's configuration and
+counts to the flush. It waits there while the flush of the previous frame is
+still running.
+
+.. table:: Resolver state
+
+   ===================  ===================  ================================================
+   state                width                content
+   ===================  ===================  ================================================
+   P, C, F              3 x RUNS_PER_ROW     held runs, xs, xe and label, with valid bits
+                        x 25
+   frame sequence       2                    internal frame counter, advanced at each
+                                             frame start
+   run count            11                   runs listed in the frame
+   list drops           16                   saturating
+   pool drops           16                   saturating
+   runs labeled         16                   saturating
+   frame information    16 + 42              number and configuration of the frame
+   ===================  ===================  ================================================
+
+Label pool
+----------
+
+The pool keeps a 512-bit free map and a four-entry prefetch queue, so the
+resolver can take one label a cycle. The queue is refilled with the
+lowest free label. A label taken into the queue leaves the free map but is not
+live until a run writes its entry, so a frame end never acts on it. A label
+returns to the map when the union-find engine has written its free (live bit
+cleared). After a core reset all labels are free and the queue is empty. A
+label freed after the queue was filled waits behind the labels already in it.
+
+.. table:: Label pool state
+
+   ===================  ========  ================================================
+   state                width     content
+   ===================  ========  ================================================
+   free map             512       one bit a label, set when free
+   prefetch queue       4 x 9     labels ready for allocation
+   queue pointers       2, 2, 3   write, read and count
+   ===================  ========  ================================================
+
+Union-find engine
+-----------------
+
+The parent table lives in two 2P 512 x 16 macros (u_parent0, u_parent1) with
+identical contents. Port A of both copies is written together, so each write
+reaches both. Port B of u_parent0 serves the loader's finds and port B of
+u_parent1 serves the flush. A write is accepted in one cycle and reaches both
+macros at the next edge. The macro returns the old data for a read and a
+write of one address at one edge, so a find sees a write accepted two or more
+cycles before its read. A union issued by the resolver is therefore in the
+table for a find issued three or more cycles later, and the loader passes
+each find result through the last four unions to cover the cycles before
+that. Flush reads are forwarded from the accepted write and the write in
+flight, so a flush read sees every write accepted in the cycle of its request
+or earlier.
+
+.. table:: Parent entry
+
+   ========  =========  ===================================================================
+   bits      field      meaning
+   ========  =========  ===================================================================
+   8:0       parent     parent label, equal to the entry's label at a root
+   9         live       set when a run takes the label, cleared by a free
+   11:10     touch      frame sequence in which a run last named the label as a root
+   13:12     link       frame sequence in which the label was linked under another
+   15:14     zero
+   ========  =========  ===================================================================
+
+Port A takes one write a cycle. The resolver (root entries and links) comes
+first, then the clear after reset, then the flush (frees), then the loader
+(path compression). A write with the live bit clear from the flush is a free,
+and the label goes back to the pool in the cycle after the write reaches the
+macros. Every accepted write is reported to the flush in the cycle it is
+accepted, in acceptance order.
+
+The resolver writes both tags with the current sequence value in each entry
+it writes. Closure reads only the link tag, since the maps of the flush record
+which roots a frame named.
+
+After a core reset the engine writes all entries with label 0 and the live
+bit clear, one a cycle, and raises core_ready 515 cycles after the reset is
+released.
+
+.. table:: Union-find state
+
+   ===================  ========  ================================================
+   state                width     content
+   ===================  ========  ================================================
+   clear index          10        next entry of the clear after reset
+   port A registers     1, 9, 16  write enable, address and entry for both copies
+   find capture         16        loader read data, captured next to u_parent0
+   flush capture        16        flush read data, captured next to u_parent1
+   flush forwarding     2 x 17    writes that a flush read can miss
+   free notice          1, 9      label returned to the pool
+   ===================  ========  ================================================
+
+Run lists and loader
+--------------------
+
+Each of the two banks holds 1,024 runs in two 1P 512 x 64 macros (u_runs_a0
+and u_runs_a1, u_runs_b0 and u_runs_b1). One bank is written by the current
+frame and the other is read by the loader, and the two swap at each frame
+start. A run is listed with its row, xs, xe and final label, in the order in
+which it was resolved.
+
+A list entry holds the row, xs, xe and label (33 bits) in the low bits of a
+word, one run a word, and the tenth bit of the run index selects the macro of
+the bank. A read returns its entry three cycles after the request, and a run
+write to the same bank takes the cycle first.
+
+While row y of frame g is resolved, the loader reads the runs of row y + 1 of
+frame g - 1 from the other bank, finds the root of each label on u_parent0,
+applies the unions issued meanwhile, and fills N. The list is read in order
+from where the previous row stopped, up to the first run of a later row.
+Three finds are in flight, each taking one read a cycle in turn. An entry that
+is not live, or that points to a larger label, ends a walk as a root. After a
+walk the loader writes the root into the first two non-root entries of the
+path that do not already point to it, keeping their tags. These compression
+writes have the lowest priority on port A and wait for a free cycle, and a
+path found while the previous one is still being written is not compressed.
+Compression keeps the paths of a frame's labels short, so that a row of finds
+fits in the time of a row (see `Throughput`_).
+
+Row 0 has no previous row in which to load it, so during row 255 of frame g
+the loader reads row 0 of frame g from the bank being written, in cycles with
+no run write, and keeps it for the start of frame g + 1. When a frame ends
+without completing all 256 rows, or ends a series, the resolver cancels the
+loader, which discards its finds, the preloaded row 0 and its pending
+compression writes before the flush starts. The next frame then has an empty
+previous list and N stays empty.
+
+.. table:: Loader state
+
+   ===================  ===================  ================================================
+   state                width                content
+   ===================  ===================  ================================================
+   N                    RUNS_PER_ROW x 25    next row of the previous frame, with valid bits
+   list position        11, 11, 1            next run, list length and bank
+   target row           8                    row being loaded
+   find queue           4 x (9 + 5)          labels waiting for a find, and their N slot
+   find stages          3 x 20               issue, macro and compare stages of three finds
+   union history        4 x 18               last four unions from the resolver
+   path buffers         3 x 2 x 13           first two nodes of each walk and their tags
+   compression queue    2 x 13, 9            nodes to rewrite and their root
+   ===================  ===================  ================================================
+
+Moment accumulator
+------------------
+
+The accumulator holds a 256-bit record per label, word k in u_moment\ *k* at
+the label's address. It applies accumulations and folds in the order the
+resolver issued them. An accumulation reads the record at edge n, registers it at
+n + 1, registers the result at n + 2 and writes it at n + 3, so one
+accumulation starts every two cycles. The result register always holds the
+newest write, and a read of its label takes the record from it instead of the
+macro data. A fold reads record b and then record a, merges them, adds the
+frame rebase one cycle later and writes the result, so the next operation
+starts four or five cycles after a fold. The arithmetic, including the span
+cut that sends a record out as a truncated piece, is given under `Moment
+arithmetic`_.
+
+Each operation reserves, when it starts, a place for each truncated piece it
+can cut (one for an accumulation, two for a fold) in a two-place piece
+buffer, so a piece never waits inside the pipeline. When the frame end marker
+reaches it, the accumulator waits until all earlier operations have been
+written and all pieces have been taken by the flush, and then reports that
+the frame is complete with the number of pieces cut since the previous
+marker. The emitter's reads take the macro cycles that no operation needs.
+
+.. table:: Accumulator state
+
+   ====================  =========  ================================================
+   state                 width      content
+   ====================  =========  ================================================
+   operation stages      acc_op_t   operation in the read and compute stages
+   read register         256        record captured next to the macros
+   result register       256 + 9    newest result and its label
+   record b              256        first record of a fold, or second piece
+   piece buffer          256        truncated piece waiting for the flush
+   piece count           16         pieces cut since the last marker, saturating
+   ====================  =========  ================================================
+
+Closure and flush
+-----------------
+
+The flush keeps two 512-bit maps from the reported parent writes. The old map
+holds the roots named in the previous frame and not written since, and the
+current map holds the roots named in the current frame. Any write to a label
+clears its old bit, and a write that leaves the label a live root sets its
+current bit (any other write clears it). At the end of frame f the flush takes
+
+* emit = old, or old and current together at a series end,
+* old = current, or nothing at a series end,
+* current = nothing,
+
+so emit holds exactly the roots that frame f did not touch, or every open root
+at a series end.
+
+From that trigger two tasks run side by side. The emitter waits until the
+accumulator reports frame f complete, then takes the labels of emit in
+ascending order, 32 at a time, and reads each record. It frees the root as
+soon as the read is granted, since the read reaches the macros long before a
+new owner of the label could write it. A record whose pixel count reaches the
+frame's minimum size is sent as a spot record. The sweep reads the 512
+entries of u_parent1 in ascending order, up to one a cycle, and frees each
+live non-root whose link tag is neither that of frame f nor that of frame
+f + 1 (at a series end, each live non-root whose link tag is not that of
+frame f + 1). The sweep writes no root and compresses nothing. The emitter's
+frees go to port A before the sweep's.
+
+Truncated pieces from the accumulator are taken ahead of the emitter's reads
+and passed on between records at any time. Records wait in a two-record queue
+in front of the output FIFO. When emission and sweep are both finished the
+trailer is queued, which ends the flush. The flush holds the sequence value of frame f to
+compare the link tags.
+
+.. table:: Flush state
+
+   =======================  ========  ===============================================
+   state                    width     content
+   =======================  ========  ===============================================
+   old, current, emit maps  3 x 512   closed-root maps
+   emit group, label        32, 9     closed roots of the group being emitted
+   sweep address            10        next entry, and running
+   sweep free queue         4 x 9     non-roots waiting for port A
+   frame sequence           2         tag of frame f
+   frame information        140       number, kind, configuration and counts
+   spot count               16        spot records of this flush, saturating
+   record queue             2 x 256   formatted records for the output FIFO
+   =======================  ========  ===============================================
+
+Output FIFO
+-----------
+
+The FIFO holds four record slots of four 64-bit words (16 words) in flops,
+each slot written through a clock gate. The core writes one whole
+record into a free slot in one cycle, and 3-bit record pointers cross in Gray
+code. The tx side starts a record only when all four words are in, so a
+record leaves without gaps while spot_ready is high.
+spot_valid and spot_data come from the output register, and a 2-bit word
+position tells which word of the record is presented.
+
+The output register, spot_valid and the word position are reset only while
+tx_rst_n and core_rst_n are both asserted, with a synchronized release. A
+reset of tx or core alone empties the slots on both sides and holds the write
+side not ready, so later records wait in the flush's queue. A presented word
+stays until it is taken, and a record cut by the reset is completed with
+aborted words once both domains are out of reset.
+
+.. table:: Output FIFO state
+
+   ===================  ========  ====================================================
+   state                width     content
+   ===================  ========  ====================================================
+   slots                4 x 256   records, written through one clock gate a slot
+   write count          3         core side, with its Gray copy and rec_ready
+   read count           3         tx side, with its Gray copy
+   pointer copies       3, 3      each pointer synchronized into the other domain
+   output register      64, 1     spot_data and spot_valid
+   word position        2         word of the record presented
+   record open          1         a record has been started
+   ===================  ========  ====================================================
+
+Label life cycle
+================
+
+A label is free, in the prefetch queue, a live root, a live non-root, or
+closed (a live root waiting for the emitter). The life cycle depends on the
+frame sequence counter, a 2-bit count in the resolver that advances at each
+frame start whatever the frame number, jumps, repeats and aborted frames
+included. Touch and link tags are values of this counter.
+
+.. table:: Label events
+
+   ======================  ===============================  ==========================================
+   event                   parent write                     made by
+   ======================  ===============================  ==========================================
+   allocation              none                             pool, when a run needs a new label
+   run names the root      parent = L, live, tags = seq     resolver, after the run's unions
+   union                   parent[b] = a, live, tags = seq  resolver, b the larger root
+   path compression        parent = root, other fields      loader, on a non-root of a find path
+                           kept
+   free by the emitter     live = 0                         flush, when a closed root's read is granted
+   free by the sweep       live = 0                         flush, on an old non-root
+   ======================  ===============================  ==========================================
+
+Normal operation across a frame boundary
+-----------------------------------------
+
+A spot that continues into frame f + 1 is named by some run of frame f + 1,
+through F or through a union, and its root is written with the new tag. A
+spot that no run of frame f + 1 names is in the old map when frame f + 1
+ends, and is emitted then. The emitted spot is complete, because frame f + 2
+links only to runs of frame f + 1, and none of those belongs to it.
+
+A label linked in frame j stays live through the end of frame j + 1, because
+the run list of frame j can name it and the loader still finds through it
+while frame j + 1 is resolved. The sweep after frame j + 1 frees it. At any
+time the live non-roots therefore carry link tags of at most three
+consecutive frames, which a 2-bit tag tells apart.
+
+Series end
+----------
+
+At a series end the flush closes all open roots, since the new frame starts
+with an empty previous list and can reach none of them. The new frame's
+labels carry the next tag, which no open label carries, so the sweep and the
+maps tell the two series apart even while the first rows of the new series
+are labeled during the flush. A core reset ends a series without a flush.
+Open spots are lost, and the clear after reset makes all labels free.
+
+Invariants
+----------
+
+These follow from the rules above.
+
+#. Held labels, pending loader labels and the label that a run accumulates
+   into are roots in the cycle they are used.
+#. Unions write only root entries, and the sweep and the loader write only
+   non-root entries, so a union never meets either of them on one address.
+#. A label on the find path of a run of frame j was linked in frame j or
+   later, so it is never freed before the sweep after frame j + 1. A
+   compression write therefore never reaches a freed or reused label.
+#. A root in the emit map is reachable from no held label, no listed run of
+   the previous frame and no pending operation, so emission and frame f + 1
+   never meet on one label.
+#. A label is allocated only after its free write has been accepted.
+
+Moment arithmetic
+=================
+
+Record
+------
+
+.. table:: Moment record
+
+   ======  ========  ======  ======================================================
+   word    bits      width   field
+   ======  ========  ======  ======================================================
+   0       19:0      20      pixel count n
+   0       20        1       saturation flag
+   0       56:21     36      S, sum of counts
+   0       62:57     6       span, last frame minus first frame
+   1       43:0      44      Sx, sum of count times column
+   1       59:44     16      first frame number
+   2       43:0      44      Sy, sum of count times row
+   2       51:44     8       x minimum
+   2       59:52     8       x maximum
+   3       41:0      42      Sf, sum of count times (frame minus first frame)
+   3       49:42     8       y minimum
+   3       57:50     8       y maximum
+   ======  ========  ======  ======================================================
+
+Unlisted bits are zero. The widths hold a full spot without overflow. A spot
+holds at most 2\ :sup:`20` - 1 pixels and a count is below 2\ :sup:`16`, so
+S stays below 2\ :sup:`36`. A column or row is below 2\ :sup:`8`, so Sx and Sy
+stay below 2\ :sup:`44`. A piece spans at most 63 frames, so Sf stays below
+2\ :sup:`42`. A run's partial sums need 9, 24 and 32 bits for n, s and sx,
+and its contributions s times y and s times (g - first) need 32 and 30 bits.
+
+The centroid of a spot is (Sx/S, Sy/S, first + Sf/S), the count-weighted mean
+position in column, row and frame. Sf is kept relative to the first frame so
+that its width depends on the span and not on the frame number.
+
+Accumulation
+------------
+
+An accumulation adds a run (y, xs, xe, n, s, sx) of frame g into record R,
+with L the longest span of the frame. Frame differences are taken modulo
+2\ :sup:`16`, so the frame number may wrap inside a spot.
+
+#. If the label was just allocated, or R is empty (count 0), R is written as
+   a new record: count n, S = s, Sx = sx, Sy = s y, Sf = 0, box from (xs, y)
+   to (xe, y), first frame g, span 0.
+#. Otherwise, if g - first is L or more, R is sent as a truncated piece and
+   replaced by a new record as in step 1.
+#. Otherwise count, S, Sx, Sy grow by n, s, sx and s y, Sf grows by
+   s (g - first), the box grows to cover the run, and span becomes the larger
+   of span and g - first.
+
+A new record needs no clearing of the label's old contents, since step 1
+writes all fields.
+
+Fold
+----
+
+A union of b under a in frame g folds record b into record a.
+
+#. Each non-empty record whose g - first is L or more is sent as a truncated
+   piece (a before b) and then counts as empty.
+#. If b is empty, a is unchanged. If a is empty, a takes b. If both are
+   empty, a is written with count 0.
+#. Otherwise the result takes the older first frame, first = the one with the
+   larger g - first. With da = first\ :sub:`a` - first and db =
+   first\ :sub:`b` - first, both modulo 2\ :sup:`16`,
+
+   * Sf = Sf\ :sub:`a` + Sf\ :sub:`b` + S\ :sub:`a` da + S\ :sub:`b` db,
+   * span = max(span\ :sub:`a` + da, span\ :sub:`b` + db),
+   * count, S, Sx and Sy add, and the boxes merge.
+
+Because both records passed the test of step 1, the result ends no later
+than frame g and starts after g - L, so a piece never holds more than L
+frames and the span field never exceeds 62.
+
+Saturation
+----------
+
+When an accumulation or a fold would take the count past 2\ :sup:`20` - 1,
+or either record of a fold is already saturated, the result takes count
+2\ :sup:`20` - 1 and the saturation flag. It keeps the sums of the record
+accumulated into (record a for a fold), without the frame rebase, while box,
+first frame and span still follow the rules above. The flag goes out with the
+record, and its sums are not valid for a centroid.
+
+Derivation from the reference
+-----------------------------
+
+The thesis on a star tracker pre-processing pipeline, section 6.2.2, labels a
+thresholded image with a moving kernel that compares each foreground pixel with
+its left and upper neighbours (4-connectivity). The pixel takes the feature of
+its left neighbour first, of its upper neighbour second, and opens a new
+feature table entry otherwise. Per feature, tables keep the brightness sum and
+the minimum and maximum coordinates. When a pixel connects two features, the
+conflict is resolved by merging their brightness and coordinates and mapping
+one label onto the other.
+
+Dace-SPF keeps that scheme with these changes.
+
+* Runs replace pixels. The left neighbour relation is inside the run, so a
+  run compares only with the row above, and with the row in the previous
+  frame. This is 6-connectivity in x, y and frame. The run takes the label of
+  the row above first and of the previous frame second, as the thesis
+  prefers its earlier neighbour.
+* The label mapping becomes a union-find parent table in which the larger
+  root is always linked under the smaller, which keeps the earlier feature
+  as the thesis does, and merging the feature tables becomes the fold.
+* The thesis finds the weighted centroid by reading the pixels inside each
+  bounding box back from a frame store. There is no frame store here, so the
+  record keeps first-order moments, and the centroid is each weighted sum
+  divided by S. The bounding box is kept as in the thesis, extended by frame.
+* The thesis drops features that are too faint or small when it detects
+  them. Here a closed spot is dropped when its pixel count is below the
+  minimum size.
+* The thesis is limited to 253 features an image with no reuse. Here labels
+  are freed when a spot closes and reused, with 512 in the pool.
+
+Memories
+========
+
+.. table:: Macros
+
+   =====================  ================================  ======================================  ==================================
+   instance               macro                             content                                 use
+   =====================  ================================  ======================================  ==================================
+   u_parent0, u_parent1   RM_IHPSG13_2P_512x16_c2_bm_bist   parent table, identical copies          A writes both, B reads (loader,
+                                                                                                    flush)
+   u_moment0 to 3         RM_IHPSG13_1P_512x64_c2_bm_bist   record word 0 to 3                      one access a cycle, one address
+   u_runs_a0, u_runs_a1   RM_IHPSG13_1P_512x64_c2_bm_bist   run list bank A, runs 0 to 511 and      alternates with bank B at each
+                                                            512 to 1,023                            frame start
+   u_runs_b0, u_runs_b1   RM_IHPSG13_1P_512x64_c2_bm_bist   run list bank B                         as bank A
+   =====================  ================================  ======================================  ==================================
+
+Each macro input is driven straight from a register, and each macro output
+is captured by a register next to the macro before any logic. The find walk
+also keeps to this, since the loader issues each read address from a
+register. Bit masks are tied high, A_DLY and B_DLY are tied to 1 and the BIST
+pins are tied off inside the wrappers.
+
+.. table:: Macro timing in ns, rise / fall, at 62 ps slew and 5.1 fF load
+
+   ===============================  ===============  ===============  ===============  ===============
+   figure                           1P slow          1P fast          2P slow          2P fast
+   ===============================  ===============  ===============  ===============  ===============
+   clock to output                  6.447 / 6.334    2.364 / 2.329    6.388 / 6.275    2.337 / 2.301
+   address setup                    -0.733 / -0.593  -0.233 / -0.178  -0.733 / -0.593  -0.233 / -0.178
+   address hold                     0.845 / 0.697    0.337 / 0.282    0.845 / 0.697    0.337 / 0.282
+   data setup                       -0.907 / -0.792  -0.286 / -0.244  -0.670 / -0.608  -0.193 / -0.172
+   data hold                        1.017 / 0.896    0.392 / 0.346    0.785 / 0.712    0.299 / 0.272
+   enable (MEN) setup / hold, rise  0.322 / 0.372    0.142 / 0.177    0.322 / 0.372    0.142 / 0.177
+   ===============================  ===============  ===============  ===============  ===============
+
+The figures are the kit's Liberty tables. The macros' fast corner is
+characterized at -55 C and the standard cells' at -40 C. A read leaves
+8.695 - 1.05 x 6.447 - 0.261 = 1.66 ns at the slow corner for the wire to the
+capture register and its setup, which is why reads are captured next to
+the macro.
+
+Clocks, resets and modes
+========================
+
+.. table:: Clocks
+
+   ==========  ===================  ===============  ==============================================
+   clock       period               source           contents
+   ==========  ===================  ===============  ==============================================
+   core_clk    8.695 ns (115 MHz)   chip spine       everything except the FIFO edges
+   pix_clk     16.0 ns (62.5 MHz)   pixel receiver   input FIFO write side and storage
+   tx_clk      8.0 ns (125 MHz)     spot packer      output FIFO read side and output register
+   scan_clk    40.0 ns (25 MHz)     tester           every flop, in scan shift only
+   ==========  ===================  ===============  ==============================================
+
+The three functional clocks are mutually asynchronous, and each crossing
+goes through a synchronizer or a Gray-coded FIFO pointer. Each functional
+clock passes a ``clock_mux`` that selects scan_clk when test_mode is 1.
+
+Each domain has an active-low reset port, asserted asynchronously and
+released through a ``reset_sync`` in that domain. A reset of one domain
+alone does the following.
+
+.. table:: Reset of one domain
+
+   ===========  ==============================================================================
+   reset        effect
+   ===========  ==============================================================================
+   pix_rst_n    Input FIFO emptied on both sides. The next beat written is marked, so the
+                parser aborts the frame in progress (or ends the series between frames) and
+                hunts. Labeling, open spots and the output are kept, and the flush closes
+                every open spot (end kind 2, or 1 between frames).
+   core_rst_n   All core state cleared, open spots lost without a flush. Both FIFOs emptied
+                on both sides. pix_ready stays low until the 512-cycle clear has ended. A
+                presented spot word stays, and a cut record is completed with aborted words.
+   tx_rst_n     Output FIFO emptied on both sides, so the records in it are lost, and later
+                records wait in the flush's queue until both sides are out of reset. A
+                presented spot word stays, and a cut record is completed with aborted words.
+                Input and labeling continue.
+   ===========  ==============================================================================
+
+The output register, spot_valid and the word position are cleared only when
+tx_rst_n and core_rst_n are asserted together, which power-up must do.
+
+Two reset-domain crossings remain open. A pix reset alone clears the read
+side of the input FIFO asynchronously while the parser runs, so the beat
+taken at that edge can be wrong. Inside a frame the mark aborts the frame
+anyway, but a configuration payload taken at that edge can be half loaded. On
+the spot side a tx or core reset asserted within the setup window of a
+tx_clk edge that loads a word can be seen by some output flops and not by
+others. Removing either needs a synchronous assertion on the read side with a
+handshake to the write side.
+
+Two modes are timed. In ``func`` test_mode and scan_en are 0 and the three
+functional clocks run. In ``shift`` both are 1 and scan_clk alone clocks
+every flop. In test mode each ``reset_sync`` passes its reset port straight
+through, so a shifted value never resets a domain, and pix_ready and
+spot_valid are held low. The reset ports are held deasserted during shift and
+asserted while test_mode changes.
+
+Throughput
+==========
+
+The pixel link delivers one beat of four pixels per pix_clk cycle, 250
+Mpixel/s. A row of 64 beats takes 1,024 ns, which is 117.76 core cycles, and
+the core needs 64 of them for the row's beats at one beat a cycle. A frame of
+16,384 beats takes 16,384 core cycles of work within about 30,150 core
+cycles of link time. The remaining cycles of each row absorb the resolver's
+unions (one a cycle), loader stalls and the single-port macros'
+read-modify-write.
+
+The accumulator starts one operation every two cycles. With 32 runs in a row,
+accumulations take 64 of the row's 117.76 cycles, which leaves about 46% of
+the moment macro cycles for folds and the emitter's reads.
+
+The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
+It reads one run and makes one parent read a cycle, so a row of m runs whose
+labels are k\ :sub:`i` hops from their roots costs about m + sum(k\ :sub:`i`)
+reads plus 8 cycles of latency. Compression leaves a label found in one row
+at most one hop from its root, plus one hop for each union of its root since.
+In the interlocking stripes of second-review case SR-2 (24 stripes, one
+bridge a row) this is at most 2 hops, and 32 runs at 2 hops are 96 reads and
+8 cycles of latency, within 117.76 cycles. A unit simulation of the resolver and
+loader at the link rate measured at most 69 parent reads in a row, with no
+wait at any row start.
+
+A chain built with no finds in between is walked in full the first time. A
+chain of 32 labels of one row, linked one after the other in the previous
+frame, needed 122 reads and held one row start for 17 cycles, within the 29
+cycles that the 16-beat input FIFO absorbs at the link rate. Deeper or
+repeated chains of this kind can reach the link.
+
+Flush bound
+-----------
+
+A flush must take at most 1,100 core cycles for up to 250 spot records with
+spot_ready high, so that it is over long before the next frame ends and the
+link sees no backpressure. The testbench measures it (flush_cycles) from the
+pix_clk edge that takes the header ending a frame to the tx_clk edge that
+takes the last word of that frame's trailer, in core periods. The sweep takes
+512 cycles and runs beside the emitter. The emitter's work is set by the spot
+port: 250 records and the trailer are 1,004 words, and at one word per 8 ns
+tx cycle they take 8.03 us, or 924 core cycles. That leaves about 176 cycles
+for the last row of the frame to drain through the accumulator, the first
+record read and the crossings into and out of the core.
+
+Four slots keep the port busy. A slot is reused after one core write, a
+pointer crossing into tx_clk, four reads and a crossing back, about 92 ns. Four
+slots in that time give a record every 23 ns against the port's 32 ns, so the
+port and not the FIFO sets the pace. Two slots would give 46 ns a record and a
+flush of about 1,330 cycles. The emitter's 250 record reads need about 540 of
+the moment macro cycles that frame f + 1 leaves free, which also fits within
+924 cycles.
+
+Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
+pace. The flush time of the integrated block is to be measured.
+
+Size
+====
+
+The sizing parameter is RUNS_PER_ROW, planned at 32 and accepted from 24 to
+48. At 32 the resolver holds 128 runs of 25 bits in its four sets. The first
+synthesis of the whole block sets RUNS_PER_ROW to the value that comes
+nearest 31,000 cells, and the core is sized from that synthesis.
+
+.. table:: Cells at RUNS_PER_ROW = 32
+
+   ==================================  ===========  =====================
+   unit                                plan         unit synthesis
+   ==================================  ===========  =====================
+   label resolver                      9,000        19,467
+   moment accumulator                  6,500        to be measured
+   input FIFO                          3,000        2,252
+   closure, flush and emitter          2,800        to be measured
+   run extractor                       2,500        4,439
+   label pool                          2,000        3,857
+   output FIFO                         1,800        2,240
+   union-find engine                   1,500        408
+   run lists and loader                1,000        5,501
+   parser                              800          820
+   clocks, resets and wrappers         300          to be measured
+   total                               31,200       about 54,000
+   ==================================  ===========  =====================
+
+The unit syntheses were made at the slow corner and 8.695 ns, each unit
+alone. They hold about 12,000 registers and 0.98 mm\ :sup:`2` of standard
+cells, 1.15 mm\ :sup:`2` with scan flops. Most of the excess over the plan is
+the hold multiplexer of each register with an enable, since the kit has no
+enable flop, and the comparators and loads of the resolver's four held sets.
+The count of the whole block is to be measured by its first synthesis.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized so that standard cells, counted as scan flops, and macros
+fill 53% of it. The macros take 1.378 mm\ :sup:`2` (eight 784.48 x
+191.34 um and two 402.61 x 219.77 um). The die is a 1.6:1 rectangle, long in
+x along the data flow. Its width W solves
+
+   (W - 2 x 20.16) (W / 1.6 - 2 x 22.68) = core area,
+
+where the 20 um margins are rounded up to the site grid (0.48 x 3.78 um), and
+the core is then rounded to whole sites and rows.
+
+.. table:: Core and die
+
+   ==================================  ==================  ==================  ====================
+   figure                              plan estimate       stand-in netlist    unit syntheses
+   ==================================  ==================  ==================  ====================
+   standard cells with scan flops      0.63 mm2            0.608 mm2           1.15 mm2
+   core area at 53%                    3.79 mm2            3.75 mm2            about 4.8 mm2
+   die                                 2,515 x 1,572 um    2,505 x 1,565 um    about 2,830 x 1,770
+                                                                               um
+   ==================================  ==================  ==================  ====================
+
+The plan's figure assumes 6,400 scan flops at 63.5 um\ :sup:`2` and 25,000
+other cells at about 9 um\ :sup:`2`. The stand-in netlist has the real ports,
+the ten macros and about 6,100 registers, and was used to build the flow. The
+three 1P macros of an edge row take 2,353.4 um, so the core must be at least
+about 2,440 um wide to leave gaps of some 45 um between them, which needs
+about 0.59 mm\ :sup:`2` of standard cells or more. All three columns are
+estimates until the whole block is synthesized.
+
+Placement
+---------
+
+.. table:: Floorplan
+
+   ==============================  ==============================================================
+   place                           contents
+   ==============================  ==============================================================
+   north edge, west to east        u_runs_a0, u_runs_a1, u_moment0, R0, pins facing south
+   south edge, west to east        u_runs_b0, u_runs_b1, u_moment1, MX, pins facing north
+   centre                          u_parent0 (MX) over u_parent1 (R0), back to back
+   centre east                     u_moment2 (MX) over u_moment3 (R0), back to back
+   west strip                      pixel pins, input FIFO, parser, run extractor
+   west centre                     resolver, label pool, loader, between the run list banks
+   centre                          union-find engine around the parent copies
+   east centre                     moment accumulator among the four moment macros
+   east strip                      flush, output FIFO, spot pins
+   ==============================  ==============================================================
+
+All signal pins of both macros lie on the bottom edge in R0, on Metal2, and
+the supply pins VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole
+height. R0 therefore faces the pins south and MX faces them north, so each
+centre stack faces its pins away from the stack. The parent stack sits at the
+core's centre unless that leaves less than 160 um between it and the moment
+stack. The east strip is sized from the area of the flush and the output FIFO
+at a placement density of 0.6, plus one halo.
+
+The core_clk and core_rst_n pins sit in the gap between u_runs_a1 and
+u_moment0, where the core trunk starts. Macros keep a 40 um halo and lie on
+the core edge where they touch it. The pixel port, pix_clk and pix_rst_n are
+on the west edge, the spot port, tx_clk and tx_rst_n on the east edge, and the
+test ports and scan_clk on the south edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 stripes that also cross the macros'
+Metal4 supply pins, and TopMetal1 stripes, with a ring on Metal5 and
+TopMetal1. The block's supply pins are on TopMetal1. Signals route on Metal1
+to Metal5, and TopMetal2 is left to the chip. The static IR drop target is 3%
+per rail for block and chip together, and the block's own share is to be
+measured.
+
+Clock trees
+-----------
+
+.. table:: Clock tree targets at the slow corner
+
+   ==========  ===================  ======
+   clock       insertion delay      skew
+   ==========  ===================  ======
+   core_clk    2.4 to 3.0 ns        0.6 ns
+   pix_clk     1.6 to 2.2 ns        0.5 ns
+   tx_clk      1.6 to 2.2 ns        0.5 ns
+   ==========  ===================  ======
+
+The windows are fixed because the neighbours' trees are built to them. A tree
+balanced over this block alone is shorter, so each tree starts with a placed
+delay trunk from its root buffer to the point where balancing begins. The
+windows are met at the slow corner. Cell delay at the fast corner is 0.45 to
+0.5 of that at the slow corner, so a tree of 3.0 ns at slow is 1.35 to 1.5 ns
+at fast, and a tree that reached 2.4 ns at fast would be 4.8 ns or more at
+slow. No tree of these cells can sit in one fixed window at both corners. At
+the fast corner each tree's insertion delay is reported, and the fast-to-slow
+ratios of the three trees are held within 10% of each other, so the block
+tracks neighbours built from the same cells. The absolute fast-corner window
+stays open with its figure. Skew is met at both corners.
+
+The macros' clock pins are tapped about 0.3 ns ahead of the registers around
+them, inside the 0.6 ns skew. The early clock gives the macro read path 0.3 ns
+more and takes 0.3 ns off each macro input hold.
+
+Scan
+----
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after global placement into eight chains: six core chains, one pix chain and
+one tx chain. A chain holds flops of one domain only, so no chain crosses
+between trees and no domain boundary becomes a shift hold path. The chains use
+scan_in and scan_out bits 0 to 5 for the core, 6 for pix and 7 for tx. On the
+stand-in netlist the core chains held 822 or 823 flops each, the pix chain
+1,047 (the input FIFO storage) and the tx chain 87, so the pix chain sets the
+shift length.
+
+Margins
+=======
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, minimum
+delays are 0 ns, inputs are driven by sg13g2_buf_4 and outputs drive
+30 fF.
+
+.. table:: Port budgets in func mode
+
+   ============================  ========  ==========  ==============  =============================
+   port                          clock     external    uncertainty     left inside the block
+   ============================  ========  ==========  ==============  =============================
+   pix_valid, pix_data           pix_clk   6.4 ns      0.48 ns         9.12 ns to the FIFO register
+   pix_ready                     pix_clk   7.2 ns      0.48 ns         8.32 ns from its register
+   spot_valid, spot_data         tx_clk    3.6 ns      0.24 ns         4.16 ns from the output
+                                                                       register
+   spot_ready                    tx_clk    3.2 ns      0.24 ns         4.56 ns to the output
+                                                                       register
+   scan_in, scan_out (shift)     scan_clk  12.0 ns     1.2 ns          26.8 ns
+   ============================  ========  ==========  ==============  =============================
+
+The spot port is the tightest. Its registers sit in the east strip next to
+the pins so that the 4.16 ns output path is mostly clock-to-output and the
+output buffer.
+
+Hold
+----
+
+Hold is the known risk, because the insertion windows are fixed and cannot be
+moved to absorb it. Domain boundaries carry no shift hold paths because each
+chain stays in one domain. The macro inputs carry most of the hold work. The
+macros have 684 input pins driven by registers (76 on each 1P macro and 38 on
+each 2P macro). A data hold of up to 1.02 ns at the slow corner and 0.39 ns at
+the fast corner, against a register clock-to-output of about 0.3 ns, leaves
+about 0.72 ns and 0.27 ns to fix per pin with zero skew. The 0.3 ns early macro
+clock takes part of this, and one or two delay cells per pin, placed on the
+register side of the pin, take the rest. About 890 sg13g2_dlygate4sd3_1 cells
+of 16.3 um\ :sup:`2` are 0.0145 mm\ :sup:`2`, 2.3% of the plan's standard-cell
+area, so 2.5% is set aside for them against the 8% limit for all hold
+buffers. These are estimates. The hold-buffer area at each corner, split into
+domain boundaries and scan, macro pins and ordinary paths, is to be measured.
