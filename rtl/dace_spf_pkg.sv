@@ -1,7 +1,7 @@
 package dace_spf_pkg;
 
   // sizes
-  localparam int RUNS_PER_ROW = 32;
+  localparam int RUNS_PER_ROW = 24;
   localparam int LABEL_W = 9;
   localparam int NUM_LABELS = 512;
   localparam int RUN_LIST_DEPTH = 1024;

@@ -1,0 +1,588 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+sys.dont_write_bytecode = True
+
+from dace_spf_model import (FRAME_BEATS, ROW_BEATS, ModelError, Picture, SpotModel, config_payload,  # noqa: E402
+                            header_beat, read_package, row_runs)
+
+CASES = os.path.join(HERE, 'cases')
+COMMAND = 'python3 tests/gen_cases.py'
+CONSTANTS = read_package()
+RUNS_PER_ROW = CONSTANTS['RUNS_PER_ROW']
+TYPE_CONFIG = CONSTANTS['TYPE_CONFIG']
+TYPE_FRAME = CONSTANTS['TYPE_FRAME']
+TYPE_END = CONSTANTS['TYPE_END_OF_SERIES']
+BEAT_NS = 16.0
+
+
+class Program:
+    def __init__(self, name):
+        self.name = name
+        self.model = SpotModel(CONSTANTS)
+        self.lines = []
+        self.pictures = []
+        self.beats = 0
+        self.delay_ns = 0
+        self.options = []
+
+    def line(self, text):
+        self.lines.append(text)
+
+    def option(self, text):
+        self.options.append(text)
+
+    def picture(self, shapes, noise_bits=9, seed=None):
+        picture = Picture(noise_bits, len(self.pictures) + 1 if seed is None else seed, shapes)
+        picture.index = len(self.pictures)
+        self.pictures.append(picture)
+        self.line('picture %d %d %d %d' % (picture.index, noise_bits, picture.seed, len(picture.shapes)))
+        for shape in picture.shapes:
+            self.line('shape ' + ' '.join(str(value) for value in shape))
+        return picture
+
+    # beats
+
+    def header(self, kind, number=0):
+        value = header_beat(CONSTANTS, kind, number)
+        flush = self.model.beat(value)
+        ends = 1 if flush is not None and flush['timed'] else 0
+        self.line('header %016x %d' % (value, ends))
+        self.beats += 1
+
+    def raw(self, value):
+        self.model.beat(value)
+        self.line('raw %016x' % value)
+        self.beats += 1
+
+    def payload(self, picture, first, count):
+        self.model.payload(picture, first, count)
+        self.line('beats %d %d %d' % (picture.index, first, count))
+        self.beats += count
+
+    def config(self, threshold, min_size, span):
+        self.header(TYPE_CONFIG)
+        self.raw(config_payload(threshold, min_size, span))
+
+    def frame(self, number, picture, rows=256, actions=None, late_frees=False):
+        self.header(TYPE_FRAME, number)
+        self.model.start_picture(picture)
+        if late_frees:
+            self.model.late_frees()
+        first = 0
+        for row in sorted(actions or {}):
+            if row * ROW_BEATS > first:
+                self.payload(picture, first, row * ROW_BEATS - first)
+                first = row * ROW_BEATS
+            actions[row]()
+        if rows * ROW_BEATS > first:
+            self.payload(picture, first, rows * ROW_BEATS - first)
+
+    def end_of_series(self):
+        self.header(TYPE_END)
+
+    # resets and the spot side
+
+    def reset(self, domain, ns, void_last_flush=False):
+        self.line('reset %s %d' % (domain, ns))
+        self.delay_ns += ns
+        if domain == 'pix':
+            self.model.mark()
+        elif domain == 'core':
+            self.model.core_reset(void_last_flush)
+        else:
+            self.model.tx_reset()
+
+    def tx(self, text, cuts_flush=True):
+        self.line('tx ' + text)
+        words = text.split()
+        if words[0] == 'delay':
+            self.delay_ns += int(words[1])
+        if words[:2] == ['reset', 'tx']:
+            self.delay_ns += int(words[2])
+            self.model.tx_reset(cuts_flush)
+
+    def wait_tx(self):
+        self.line('waittx')
+
+    def idle(self, ns):
+        self.line('idle %d' % ns)
+        self.delay_ns += ns
+
+    # output files
+
+    def write(self):
+        events = self.model.events
+        flushes = [event for event in events if event['kind'] == 'flush']
+        timeout_us = int((self.beats * BEAT_NS * 1.3 + self.delay_ns) / 1000) + 400
+        head = ['# made by ' + COMMAND, 'runs_per_row %d' % RUNS_PER_ROW, 'timeout_us %d' % timeout_us]
+        with open(os.path.join(CASES, self.name + '.stim'), 'w') as handle:
+            handle.write('\n'.join(head + self.options + self.lines + ['end']) + '\n')
+        lines = ['# made by ' + COMMAND]
+        for event in events:
+            if event['kind'] == 'piece':
+                lines.append('piece %d %d %s' % (event['group'], event['before'],
+                                                 ' '.join('%016x' % word for word in event['words'])))
+                continue
+            lines.append('flush %d %d %d %d %d' % (len(event['spots']), event['lose'], int(event['void']),
+                                                   int(event['timed']), event['frame']))
+            for spot in sorted(event['spots']):
+                lines.append('spot ' + ' '.join('%016x' % word for word in spot))
+            if not event['void']:
+                lines.append('trailer ' + ' '.join('%016x' % word for word in event['trailer']))
+        with open(os.path.join(CASES, self.name + '.exp'), 'w') as handle:
+            handle.write('\n'.join(lines + ['end']) + '\n')
+        pieces = sum(1 for event in events if event['kind'] == 'piece')
+        spots = sum(len(event['spots']) for event in flushes)
+        print('%-9s %6d beats %4d flushes %5d spots %4d pieces, sim about %.2f ms' % (
+            self.name, self.beats, len(flushes), spots, pieces,
+            (self.beats * BEAT_NS + self.delay_ns) / 1e6))
+        return flushes
+
+
+# shapes on a grid of 12 x 12 cells, drawn within columns and rows 2 to 10 of a cell
+
+CELL = 12
+
+
+class Track:
+    def __init__(self, kind, cx, cy, birth, life, value, step):
+        self.kind = kind
+        self.cx, self.cy = cx, cy
+        self.birth, self.life = birth, life
+        self.value, self.step = value, step
+
+    def alive(self, frame):
+        return self.birth <= frame < self.birth + self.life
+
+    def shapes(self, frame, rng):
+        k = frame - self.birth
+        ox, oy = CELL * self.cx, CELL * self.cy
+        v, s = self.value, self.step
+        boxes = []
+        if self.kind == 'blob':
+            w = rng.randint(2, 6)
+            h = rng.randint(2, 4)
+            x0 = rng.randint(max(2, 7 - w), min(6, 11 - w))
+            y0 = rng.randint(max(2, 7 - h), min(6, 11 - h))
+            boxes = [(x0, x0 + w - 1, y0, y0 + h - 1)]
+        elif self.kind == 'small':
+            boxes = [(6, 5 + rng.randint(1, 3), 6, 6)]
+        elif self.kind == 'u':
+            boxes = [(3, 4, 4, 5), (7, 8, 4, 5), (3, 8, 6, 6)]
+        elif self.kind == 'pi':
+            boxes = [(3, 8, 5, 5), (3, 4, 6, 7), (7, 8, 6, 7)]
+        elif self.kind == 'up':
+            boxes = [(4, 8, max(4, 7 - k), 8)]
+        elif self.kind == 'merge':
+            boxes = [(2, 4, 5, 7), (7, 9, 5, 7)]
+            if k >= 1:
+                boxes.append((2, 9, 6, 6))
+        elif self.kind == 'triple':
+            if k == 0:
+                boxes = [(5, 7, 6, 7)]
+            else:
+                boxes = [(2, 3, 4, 5), (9, 10, 4, 5), (2, 10, 6, 6), (5, 7, 7, 8)]
+        elif self.kind == 'fold':
+            if k < 4:
+                boxes = [(2, 4, 2, 5), (7, 9, 6, 9)]
+            else:
+                boxes = [(2, 4, 2, 5), (2, 9, 6, 6), (7, 9, 7, 9)]
+        return [(ox + x0, ox + x1, oy + y0, oy + y1, v, s) for x0, x1, y0, y1 in boxes]
+
+
+class Population:
+    def __init__(self, rng, cells, kinds):
+        self.rng = rng
+        self.cells = cells
+        self.kinds = kinds
+        self.tracks = []
+
+    def occupied(self, frame):
+        return {(track.cx, track.cy) for track in self.tracks if track.alive(frame)}
+
+    def add(self, kind, cell, birth, life, value=None, step=None):
+        rng = self.rng
+        value = rng.randint(1200, 30000) if value is None else value
+        step = rng.randint(0, 300) if step is None else step
+        track = Track(kind, cell[0], cell[1], birth, life, value, step)
+        self.tracks.append(track)
+        return track
+
+    def populate(self, frame, target, lives=(1, 5), births=None):
+        busy = self.occupied(frame) | self.occupied(frame - 1)
+        free = [cell for cell in self.cells if cell not in busy]
+        self.rng.shuffle(free)
+        needed = target - len(self.occupied(frame))
+        if births is not None:
+            needed = births
+        for cell in free[:max(needed, 0)]:
+            kind = self.rng.choices([kind for kind, _ in self.kinds], [weight for _, weight in self.kinds])[0]
+            self.add(kind, cell, frame, self.rng.randint(*lives))
+
+    def shapes(self, frame):
+        shapes = []
+        for track in self.tracks:
+            if track.alive(frame):
+                shapes += track.shapes(frame, self.rng)
+        return shapes
+
+
+def grid_cells(columns, rows):
+    return [(cx, cy) for cy in rows for cx in columns]
+
+
+KINDS = [('blob', 55), ('u', 10), ('pi', 10), ('up', 8), ('merge', 8), ('triple', 5), ('small', 4)]
+
+
+def runs_in_row(shapes, y, threshold, noise_bits=9):
+    picture = Picture(noise_bits, 1, shapes)
+    return len(row_runs(picture.pixels()[y], threshold))
+
+
+def fill_row(shapes, y, runs, taken_cells, threshold=1000, value=2500):
+    # single-pixel spots in the free columns of row y until the row holds exactly the given count
+    have = runs_in_row(shapes, y, threshold)
+    places = [0] + [CELL * k for k in range(1, 21)] + [253]
+    places += [CELL * cx + offset for cx in range(21) for offset in (3, 6, 9) if (cx, y // CELL) not in taken_cells]
+    need = runs - have
+    if need < 0 or need > len(places):
+        raise ModelError('row %d holds %d runs' % (y, have))
+    dots = [(x, x, y, y, value) for x in sorted(places)[:need]]
+    if runs_in_row(shapes + dots, y, threshold) != runs:
+        raise ModelError('row %d does not reach %d runs' % (y, runs))
+    return dots
+
+
+def check_flushes(flushes, **limits):
+    for flush in flushes:
+        for name, limit in limits.items():
+            if flush[name] > limit:
+                raise ModelError('frame %d: %s %d over %d' % (flush['frame'], name, flush[name], limit))
+
+
+# sustained workload, with frame numbers wrapping from 65535 to 0
+
+def workload():
+    rng = random.Random(11)
+    program = Program('workload')
+    program.option('figures 1')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 4, 4)
+    population = Population(rng, grid_cells(range(21), range(21)), KINDS)
+    population.add('fold', (10, 10), 1, 5, 9000, 50)
+    numbers = (65533, 65534, 65535, 0, 1, 2)
+    for frame in range(1, 7):
+        population.populate(frame, 200, births=30 if frame == 6 else None)
+        shapes = population.shapes(frame)
+        y = CELL * 4 * (frame - 1) + 6
+        shapes += fill_row(shapes, y, RUNS_PER_ROW, population.occupied(frame))
+        program.frame(numbers[frame - 1], program.picture(shapes, 9, 100 + frame))
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+# labeling cases
+
+def comb(frame, rows=(130, 150, 170, 190, 210, 230)):
+    # one-pixel teeth take new labels and are united by the bar below them; the teeth move by four
+    # columns every frame so that they never link to the previous frame
+    shapes = []
+    phase = 4 * (frame % 2)
+    teeth = min(26, RUNS_PER_ROW)
+    for top in rows:
+        shapes.append((2 + phase, 2 + phase, top, top + 1, 3000, 100, 9, 0, teeth, 1))
+        shapes.append((0, 255, top + 2, top + 2, 3000, 100))
+    return shapes
+
+
+def pi_shapes(top):
+    shapes = []
+    for j in range(10):
+        x = 10 + 20 * j
+        shapes += [(x, x + 5, top, top, 5000, 30), (x, x + 1, top + 1, top + 3, 5000, 30),
+                   (x + 4, x + 5, top + 1, top + 3, 5000, 30)]
+    return shapes
+
+
+def labels():
+    rng = random.Random(12)
+    program = Program('labels')
+    program.line('stall_limit 0')
+    program.line('powerup')
+    program.tx('ready high')
+    population = Population(rng, grid_cells(range(21), [7, 8]), [('blob', 70), ('u', 10), ('merge', 10), ('small', 10)])
+    stripe = [(4 * i + 1, 4 * i + 2) for i in range(24)]
+    row0 = [(98 + 6 * j, 99 + 6 * j) for j in range(RUNS_PER_ROW - len(stripe))]
+    for frame in range(1, 5):
+        population.populate(frame, 12, (1, 3))
+        shapes = population.shapes(frame) + comb(frame)
+        if frame == 1:
+            shapes += [(x0, x1, 0, 1, 4000, 20) for x0, x1 in stripe]
+            shapes += [(x0, x1, 0, 0, 4000, 20) for x0, x1 in row0]
+            shapes += pi_shapes(60)
+        if frame == 2:
+            shapes += [(x0, x1, 0, 25, 4000, 20) for x0, x1 in stripe]
+            shapes += [(x0, x1, 0, 0, 4000, 20) for x0, x1 in row0]
+            shapes += [(104 + 20 * m, 106 + 20 * m, 52, 54, 6000, 40) for m in range(5)]
+        if frame == 3:
+            shapes += [(x0, x1, 0, 25, 4000, 20) for x0, x1 in stripe]
+            shapes += [(4 * (23 - k) + 1, 4 * (24 - k) + 2, k, k, 4000, 20) for k in range(1, 24)]
+            for m in range(5):
+                x = 100 + 20 * m
+                shapes += [(x + 2, x + 3, 49, 51, 6000, 40), (x + 8, x + 9, 49, 51, 6000, 40),
+                           (x + 2, x + 9, 52, 52, 6000, 40), (x + 4, x + 6, 53, 54, 6000, 40)]
+        if frame == 4:
+            shapes += [(100 + 14 * j, 102 + 14 * j, 0, 2, 7000, 10) for j in range(10)]
+            shapes += pi_shapes(60)
+        program.frame(frame, program.picture(shapes, 9, 200 + frame))
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+# overflows of the row, the run list and the label pool
+
+def overflow():
+    program = Program('overflow')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 3, 16)
+
+    # held runs: 40 and 33 runs over a bar, and exactly the held count over another
+    wide = RUNS_PER_ROW + 8
+    drops = [(1, 1, 10, 10, 2000, 0, 2, 0, wide, 1), (1, 2 * wide - 1, 11, 11, 2000),
+             (1, 1, 12, 12, 2000, 0, 2, 0, RUNS_PER_ROW + 1, 1),
+             (0, 0, 20, 20, 2500, 0, 4, 0, RUNS_PER_ROW, 1), (0, 4 * RUNS_PER_ROW - 4, 21, 21, 2500)]
+    stripes = [(150 + 12 * j, 153 + 12 * j, 90, 255, 3000, 50) for j in range(8)]
+    seen = [(10, 20, 100, 104, 5000, 10)]
+    lost = [(10, 20, 230, 234, 5000, 10)]
+    program.frame(1, program.picture(drops + stripes + seen + lost, 9))
+
+    # frame 2 links only what frame 1 listed, and fills the pool with two-label spots
+    cups = []
+    per_row = RUNS_PER_ROW // 2
+    for i in range(-(-220 // per_row)):
+        y = 24 + 3 * i
+        count = min(per_row, 220 - i * per_row)
+        cups.append((0, 0, y, y, 2200, 0, 8, 0, count, 1))
+        cups.append((2, 2, y, y, 2200, 0, 8, 0, count, 1))
+        cups.append((0, 2, y + 1, y + 1, 2200, 0, 8, 0, count, 1))
+    shorter = [(x0, x1, y0, 235, value, step) for x0, x1, y0, y1, value, step in stripes]
+    cut_frame(program, 2, program.picture(shorter + seen + lost + cups, 9), 242)
+
+    # a new series takes every label and drops the rest
+    program.config(1000, 1, 16)
+    per_row = min(30, RUNS_PER_ROW)
+    rows = -(-600 // per_row)
+    singles = [(3, 3, 40 + 2 * i, 40 + 2 * i, 2000 + i, 0, 8, 0, min(per_row, 600 - i * per_row), 1)
+               for i in range(rows)]
+    program.frame(10, program.picture(singles, 9), rows=44 + 2 * rows)
+    program.reset('pix', 200)
+
+    # the 512-spot flush runs while the next frame streams in, with no link stall once its header is taken
+    program.frame(11, program.picture([], 9), rows=40, actions={0: lambda: program.line('stall_limit 0')})
+    program.line('stall_end')
+    program.reset('pix', 200)
+    program.end_of_series()
+    flushes = program.write()
+    if not flushes[0]['list_drops'] or not flushes[2]['pool_drops'] or len(flushes[2]['spots']) != 512:
+        raise ModelError('the overflow case misses an overflow')
+    return flushes
+
+
+def cut_frame(program, number, picture, rows):
+    # a frame ended by a pix reset; the end-of-series header after it is the marked beat
+    program.frame(number, picture, rows=rows)
+    program.reset('pix', 200)
+    program.end_of_series()
+
+
+# configuration changes and extreme values
+
+def config():
+    rng = random.Random(14)
+    program = Program('config')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 4, 2)
+    population = Population(rng, grid_cells(range(21), range(2, 21)), KINDS)
+    pair = [[(10, 12, 2, 5, 4000, 0), (15, 17, 6, 9, 4000, 0)], [(10, 12, 2, 5, 4000, 0), (15, 17, 6, 9, 4000, 0)]]
+    cups = [(40 + 12 * j, 41 + 12 * j, 0, 2, 3000, 0) for j in range(8)]
+    cups += [(44 + 12 * j, 45 + 12 * j, 0, 2, 3000, 0) for j in range(8)]
+    cups += [(40 + 12 * j, 45 + 12 * j, 3, 3, 3000, 0) for j in range(8)]
+
+    # spot_ready stays low from the end of frame 31 for 120 us; the flush of 31 and the pieces of frame 32
+    # wait, and the pipeline backs up into the link
+    def hold():
+        program.tx('ready low')
+        program.tx('delay 120000')
+        program.tx('ready high')
+    for index, frame in enumerate((30, 31)):
+        population.populate(frame, 40, (1, 3))
+        shapes = population.shapes(frame) + pair[index]
+        if frame > 30:
+            shapes += cups
+        picture = program.picture(shapes, 9, 300 + frame)
+        program.frame(frame, picture, actions={250: hold} if frame == 31 else None)
+
+    # the flush of frame 31 keeps minimum size 4; everything is foreground in frame 32 at span 0, taken
+    # as 1, so every spot of frame 31 is cut as a piece and one spot of exactly 65,536 pixels remains,
+    # under a minimum size whose low 16 bits would pass it
+    program.config(0, (1 << 20) - 1, 0)
+    program.frame(32, program.picture([(100, 120, 100, 120, 9000, 100)], 9, 332), late_frees=True)
+    program.end_of_series()
+
+    # only full-scale counts are foreground
+    program.config(0xFFFF, 0, 63)
+    shapes = [(5 + 12 * j, 5 + 12 * j, 30, 30, 0xFFFF, 0) for j in range(20)]
+    shapes += [(5 + 12 * j, 5 + 12 * j, 50, 50, 0xFFFE, 0) for j in range(20)]
+    shapes += [(20, 25, 40, 40, 0xFFFF), (20, 21, 41, 43, 0xFFFF), (24, 25, 41, 43, 0xFFFF)]
+    cut_frame(program, 100, program.picture(shapes, 15, 400), 64)
+    flushes = program.write()
+    check_flushes(flushes, list_drops=0, pool_drops=0)
+    giant = flushes[2]
+    if giant['frame'] != 32 or giant['spots'] or giant['closed'] != 1:
+        raise ModelError('frame 32 does not end with one spot under the minimum size')
+    return flushes
+
+
+# series ends and the sync hunt
+
+def series():
+    rng = random.Random(15)
+    program = Program('series')
+    program.line('powerup')
+    program.tx('ready random 60')
+    program.config(1000, 4, 8)
+    population = Population(rng, grid_cells(range(21), range(3, 21)), KINDS)
+    edge = [(6 + 14 * j, 8 + 14 * j, 0, 3, 5000, 20) for j in range(12)]
+    population.populate(0, 40, (1, 2))
+    program.frame(1, program.picture(population.shapes(0) + edge, 9, 501))
+
+    # frame 5 after 1 ends the series; its new spots at the old places carry the next frame tag
+    population.populate(1, 40, (1, 2))
+    program.frame(5, program.picture(population.shapes(1) + edge, 9, 505))
+
+    # headers that fail their check, then a configuration found by the hunt, then a restart at 0
+    sync = CONSTANTS['SYNC_WORD']
+    program.raw(0x12345678_02FD0006)
+    program.raw((sync << 32) | 0x02000006)
+    program.raw((sync << 32) | 0x07F80006)
+    program.raw((sync << 32) | 0x03000000)
+    for value in (0x0123456789ABCDEF, 0xFFFFFFFFFFFFFFFF, 0):
+        program.raw(value)
+    program.config(1500, 6, 8)
+    blobs = [(30 + 30 * j, 33 + 30 * j, 15, 18, 2500, 50) for j in range(6)]
+    cut_frame(program, 0, program.picture(edge + blobs, 9, 506), 40)
+
+    # an end-of-series header with no frame open, and a beat hunted after it, send nothing
+    program.end_of_series()
+    program.raw(0x0F0F0F0F0F0F0F0F)
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+# reset of one domain in mid-traffic
+
+def resets():
+    rng = random.Random(16)
+    program = Program('resets')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 4, 16)
+
+    def blobs(count, seed, rows):
+        cells = grid_cells(range(21), rows)
+        local = Population(random.Random(seed), cells, [('blob', 80), ('u', 20)])
+        for cell in rng.sample(cells, count):
+            local.add(local.rng.choices(['blob', 'u'], [80, 20])[0], cell, 0, 1)
+        return local.shapes(0)
+
+    # frame 20 cut by a pix reset with the next header offered at once; its flush waits on spot_ready
+    def hold():
+        program.tx('ready low')
+    program.frame(20, program.picture(blobs(24, 1, range(1, 9)), 9, 620), rows=128, actions={100: hold})
+    program.reset('pix', 200)
+
+    # core reset in frame 21 with a record of that flush cut after word 1
+    def cut_by_core():
+        program.tx('take 5')
+        program.tx('waitvalid')
+        program.wait_tx()
+        program.reset('core', 400, void_last_flush=True)
+        program.tx('waitrelease')
+        program.tx('ready high')
+    program.frame(21, program.picture(blobs(10, 2, range(1, 2)), 9, 621), rows=20, actions={20: cut_by_core})
+
+    # frame 30 ends with a pix reset between frames, so frame 31 starts a series although it follows 30
+    early = [(10 + 16 * j, 13 + 16 * j, 0, 3, 3500, 30) for j in range(8)]
+    program.frame(30, program.picture(blobs(30, 3, range(1, 18)) + early, 9, 630), actions={250: hold})
+    program.idle(3000)
+    program.reset('pix', 200)
+
+    # spot side reset with words 0 and 1 taken and word 2 presented
+    def cut_by_tx():
+        program.tx('take 6')
+        program.tx('waitvalid')
+        program.tx('reset tx 300')
+        program.tx('waitrelease')
+        program.tx('ready high')
+    again = blobs(20, 4, range(1, 11))
+    aborted = program.picture(again + early, 9, 631)
+    program.header(TYPE_FRAME, 31)
+    program.model.start_picture(aborted)
+    program.payload(aborted, 0, 20 * ROW_BEATS)
+    cut_by_tx()
+    program.payload(aborted, 20 * ROW_BEATS, 140 * ROW_BEATS)
+
+    # pix reset inside frame 31: the rest of the frame is hunted through, then the frame is sent again
+    program.reset('pix', 200)
+    program.payload(aborted, 160 * ROW_BEATS, 10 * ROW_BEATS)
+    program.header(TYPE_FRAME, 31)
+    resent = program.picture(again + early, 9, 632)
+    program.model.start_picture(resent)
+    program.payload(resent, 0, 160 * ROW_BEATS)
+
+    # spot side reset while the port is idle
+    program.tx('reset tx 300', cuts_flush=False)
+    program.tx('waitrelease')
+    program.tx('ready high')
+    program.payload(resent, 160 * ROW_BEATS, 32 * ROW_BEATS)
+    program.reset('pix', 200)
+    program.end_of_series()
+    return program.write()
+
+
+# scan shift through the clock multiplexers, then part of a frame in functional mode
+
+def scan():
+    rng = random.Random(17)
+    program = Program('scan')
+    program.line('scan 256')
+    program.tx('ready high')
+    program.config(1200, 5, 16)
+    population = Population(rng, grid_cells(range(21), range(4)), KINDS)
+    population.populate(0, 30, (1, 1))
+    cut_frame(program, 7, program.picture(population.shapes(0), 9, 700), 64)
+    return program.write()
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for build in (workload, labels, overflow, config, series, resets, scan):
+        build()
+
+
+if __name__ == '__main__':
+    main()
