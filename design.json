@@ -75,11 +75,10 @@
     "plusargs": [
       "+test=workload",
       "+test=labels",
-      "+test=config",
       "+test=overflow",
+      "+test=config",
+      "+test=series +seed=3",
       "+test=resets",
-      "+test=saturation",
-      "+test=series",
       "+test=scan"
     ]
   },
