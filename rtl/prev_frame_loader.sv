@@ -113,10 +113,14 @@ module prev_frame_loader
   label_t [HISTORY-1:0] history_from;
   label_t [HISTORY-1:0] history_to;
 
-  // path buffers, one per token
-  label_t [2:0][PATH_DEPTH-1:0] path_addr;
-  logic [2:0][PATH_DEPTH-1:0][1:0] path_touch;
-  logic [2:0][PATH_DEPTH-1:0][1:0] path_link;
+  // path buffers, one per token; entry 3 only fills the 2-bit index range
+  label_t [3:0][PATH_DEPTH-1:0] path_addr;
+  logic [3:0][PATH_DEPTH-1:0][1:0] path_touch;
+  logic [3:0][PATH_DEPTH-1:0][1:0] path_link;
+
+  assign path_addr[3] = '0;
+  assign path_touch[3] = '0;
+  assign path_link[3] = '0;
 
   // compression writes
   logic [$clog2(PATH_DEPTH+1)-1:0] comp_count;
