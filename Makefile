@@ -36,7 +36,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_THREADS
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
+.PHONY: ci ci-steps function-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
   check-floorplan check-floorplan-fails signoff-early ci-flow picture versions clean FORCE
 
 # stages, each a database restarted from the one before
@@ -192,3 +192,20 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# checks on every landing: sign-off's function groups, then the flow through placement with its own checks
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+CI_STEPS := function-checks place check-constraints check-constraints-fails equivalence check-floorplan \
+  check-floorplan-fails signoff-early
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
