@@ -20,7 +20,7 @@ SIMULATOR_VERSION = poppy --version
 SIMULATOR_THREADS := 4
 SIMULATOR_RUN = poppy sim --threads $(SIMULATOR_THREADS) -nospecify -D FUNCTIONAL
 
-# $(call simulate_netlist,TOP,FILE LIST,INCLUDE FOLDER): exits non-zero on $error or a failed assertion
+# $(call simulate_netlist,TOP,FILE LIST,INCLUDE FOLDER) exits non-zero on $error or a failed assertion
 simulate_netlist = $(SIMULATOR_RUN) --top $(1) -f $(2) $(addprefix -I ,$(3))
 
 # equivalence: the RTL as a flat reference without the scan outputs, which the RTL ties low, then the job
