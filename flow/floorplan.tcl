@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+
+  # each tied pin gets a tie cell of its own below, so count one a load
+  if {[string match sg13g2_tie* [$master getName]]} {
+    set loads 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
     dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
