@@ -209,3 +209,5 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include tests/checks.mk
