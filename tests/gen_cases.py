@@ -313,6 +313,40 @@ def pi_shapes(top):
     return shapes
 
 
+def joined_row(y, count):
+    # separate runs in row y, all united by a bar in row y + 1, so every listed label is one hop from its root
+    return [(4, 6, y, y, 4000, 20, 11, 0, count, 1), (4, 6 + 11 * (count - 1), y + 1, y + 1, 4000, 20)]
+
+
+def held_edges(frame):
+    # every held slot is met in exactly one column, or missed by one, at its first or last column, by the
+    # same row of the next frame (rows 11 to 18) and by the row below (frame 30 rows 16 to 22, frame 31 rows
+    # 23 and 24)
+    count = min(RUNS_PER_ROW, 24)
+    last_odd = [(10 * i + 1, 10 * i + 3 + 2 * (i % 3)) for i in range(count)]
+    first_even = [(10 * i + 4, 10 * i + 5 + i % 4) for i in range(count)]
+    short = [(10 * i + 1, 10 * i + 2 + i % 5) for i in range(count)]
+    late = [(10 * i + 5, 10 * i + 7 + i % 3) for i in range(count)]
+    rows = {}
+    if frame == 30:
+        rows[11] = last_odd
+        rows[13] = first_even
+        rows[15] = short
+        rows[16] = [(x1 + 1, x1 + 3) for x0, x1 in short]
+        rows[18] = late
+        rows[19] = [(x0 - 4, x0 - 1) for x0, x1 in late]
+        rows[21] = last_odd
+        rows[22] = [(x1, x1 + 1) for x0, x1 in last_odd]
+    else:
+        rows[11] = [(x1, x1 + 1) for x0, x1 in last_odd]
+        rows[13] = [(x0 - 2, x0) for x0, x1 in first_even]
+        rows[15] = [(x1 + 1, x1 + 3) for x0, x1 in short]
+        rows[18] = [(x0 - 4, x0 - 1) for x0, x1 in late]
+        rows[23] = first_even
+        rows[24] = [(x0 - 2, x0) for x0, x1 in first_even]
+    return [(x0, x1, y, y, 4000, 20) for y, runs in sorted(rows.items()) for x0, x1 in runs]
+
+
 def labels():
     rng = random.Random(12)
     program = Program('labels')
@@ -333,8 +367,10 @@ def labels():
             shapes += [(x0, x1, 0, 25, 4000, 20) for x0, x1 in stripe]
             shapes += [(x0, x1, 0, 0, 4000, 20) for x0, x1 in row0]
             shapes += [(104 + 20 * m, 106 + 20 * m, 52, 54, 6000, 40) for m in range(5)]
+            shapes += joined_row(30, 22)
         if frame == 3:
             shapes += [(x0, x1, 0, 25, 4000, 20) for x0, x1 in stripe]
+            shapes += [(4 + 11 * 18, 6 + 11 * 18, 30, 30, 4000, 20)]
             shapes += [(4 * (23 - k) + 1, 4 * (24 - k) + 2, k, k, 4000, 20) for k in range(1, 24)]
             for m in range(5):
                 x = 100 + 20 * m
@@ -429,7 +465,7 @@ def config():
         program.tx('ready high')
     for index, frame in enumerate((30, 31)):
         population.populate(frame, 40, (1, 3))
-        shapes = population.shapes(frame) + pair[index]
+        shapes = population.shapes(frame) + pair[index] + held_edges(frame)
         if frame > 30:
             shapes += cups
         picture = program.picture(shapes, 9, 300 + frame)
@@ -564,13 +600,42 @@ def resets():
     return program.write()
 
 
-# scan shift through the clock multiplexers, then part of a frame in functional mode
+def cancelled_walk(program):
+    # Frame 61 is cut about 25 cycles after the loader starts on row 8 of frame 60, whose 24 labels form a
+    # chain of 23 links, so finds and path compressions are under way at the cut. A compression that lands
+    # after the freeing sweep would bring a freed label back as a live non-root. The eight spots of frame 70
+    # leave labels 4 to 7 in the pool queue, where such a label is freed again by the flush of frame 70, and
+    # frame 80 would then hand it out twice.
+    program.config(1000, 1, 16)
+    top = 8
+    stripes = [(1, 2, top, top + 25, 4000, 20, 4, 0, 24, 1)]
+    bridges = [(4 * (23 - m) + 1, 4 * (24 - m) + 2, top + m, top + m, 4000, 20) for m in range(1, 24)]
+    program.frame(60, program.picture(stripes + bridges, 9))
+
+    # the flush of frame 60 is over before the cut, so the sweep of frame 61 starts at once; four beats of
+    # row 7 let row 6 end before the reset empties the input FIFO
+    empty = program.picture([], 9)
+    program.frame(61, empty, rows=top - 1)
+    program.payload(empty, (top - 1) * ROW_BEATS, 4)
+    program.reset('pix', 40)
+    program.end_of_series()
+    program.idle(3000)
+
+    cut_frame(program, 70, program.picture([(3, 5, 0, 0, 3000, 0, 8, 0, 8, 1)], 9), 4)
+    program.idle(3000)
+    dots = [(3, 5, 0, 0, 3000, 0, 8, 0, 24, 1), (7, 9, 1, 1, 3000, 0, 8, 0, 24, 1)]
+    cut_frame(program, 80, program.picture(dots, 9), 4)
+
+
+# scan shift through the clock multiplexers, then the loader cancel from a known label state and part of a
+# frame in functional mode
 
 def scan():
     rng = random.Random(17)
     program = Program('scan')
     program.line('scan 256')
     program.tx('ready high')
+    cancelled_walk(program)
     program.config(1200, 5, 16)
     population = Population(rng, grid_cells(range(21), range(4)), KINDS)
     population.populate(0, 30, (1, 1))
