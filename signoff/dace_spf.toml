@@ -2,9 +2,12 @@ include = "signoff/dace_spf.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/dace_spf/final.def"
+
 [files]
 synth = "build/dace_spf/synth.v"
-def = "build/dace_spf/final.def"
+def = "$layout"
 gds = "build/dace_spf/final.gds"
 
 [[mode]]
@@ -27,3 +30,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.read_gray", "u_pixel_fifo.write_gray", "u_spot_fifo.read_gray", "u_spot_fifo.write_gray", "u_union_find.core_ready"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, and the core's ready level after the parent table clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.storage"]
+to = ["u_pixel_fifo.beat_data", "u_pixel_fifo.beat_mark"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spot_fifo.storage"]
+to = ["u_spot_fifo.data_reg"]
+reason = "FIFO words of whole records, read only once the synchronized record pointer shows the record written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pix_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain they reach"
