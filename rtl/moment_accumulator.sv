@@ -45,7 +45,7 @@ module moment_accumulator
   logic [5:0] stage_span;
   logic [31:0] stage_sum_y;
 
-  // pipeline flags, issue at edge c
+  // pipeline flags
   logic issued;
   logic reading;
   logic acc_compute;
@@ -59,7 +59,7 @@ module moment_accumulator
   logic last_was_fold;
   logic spacing_ok;
 
-  // queue room for truncated pieces
+  // piece room
   logic [1:0] piece_credits_used;
   logic [1:0] pieces_needed;
   logic credit_ok;
@@ -135,7 +135,7 @@ module moment_accumulator
     end
   end
 
-  // op in the read stage, sampled every cycle and used after an issue
+  // read stage, sampled every cycle and used only after an issue
   always_ff @(posedge clk) begin
     read_fold <= offer_fold;
     read_label <= op_item.label;
@@ -145,7 +145,7 @@ module moment_accumulator
     read_span <= op_item.span;
   end
 
-  // op in the compute stage, held until the next op reaches it
+  // compute stage
   always_ff @(posedge clk) begin
     if (issued) begin
       stage_label <= read_label;
@@ -157,12 +157,12 @@ module moment_accumulator
     end
   end
 
-  // run product, ready in the compute cycle
+  // run product
   always_ff @(posedge clk) begin
     stage_sum_y <= stage_run.s * stage_run.y;
   end
 
-  // macro access, one per edge; a fold reads record b first
+  // macro access, record b of a fold first
   assign second_load = reading && stage_fold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +277,7 @@ module moment_accumulator
 
   assign em_rd_data = record_in;
 
-  // record b of a fold, also the second piece place
+  // fold record b, also the second piece place
   moment_record_t hold_b;
   logic [5:0] hold_b_age;
   logic hold_b_empty;
@@ -391,7 +391,7 @@ module moment_accumulator
     end
   end
 
-  // fold rebase operands, used one cycle after the merge
+  // rebase operands
   always_ff @(posedge clk) begin
     if (fold_merge) begin
       young_sum <= x_older ? merge_y.sum : record_in.sum;
@@ -407,7 +407,7 @@ module moment_accumulator
     end
   end
 
-  // truncated pieces in two places, record a before record b
+  // truncated pieces, a before b
   moment_record_t piece;
   logic piece_full;
   logic hold_b_piece;

@@ -130,7 +130,7 @@ module spot_flush
     end
   end
 
-  // scan, stage one: first group with a closed root
+  // scan, first group with a closed root
   logic [31:0] word_q;
   logic [3:0] word_group;
   logic [3:0] group_first;
@@ -159,7 +159,7 @@ module spot_flush
     group_clear[group_first] = group_take;
   end
 
-  // scan, stage two: labels of the taken group in ascending order
+  // scan, labels of the taken group
   logic label_full;
   label_t label_q;
   logic label_take;
@@ -199,7 +199,7 @@ module spot_flush
     end
   end
 
-  // record reads, each holding a place in the record queue
+  // record reads
   logic [1:0] reads_out;
   logic [1:0] queue_used;
   logic [1:0] held_frees;
@@ -218,8 +218,9 @@ module spot_flush
     end
   end
 
-  // Free a root as soon as its read is granted. The read reaches the macros
-  // on the next edge, long before the label can be allocated and written.
+  // A root is freed as soon as its read is granted. The read reaches the
+  // macros at the next edge, long before the label can be allocated and
+  // written again.
   label_t free_first;
   label_t free_second;
   logic free_write;
@@ -250,7 +251,7 @@ module spot_flush
     end
   end
 
-  // sweep over parent copy 1, the read request comes from registers
+  // freeing sweep, its read request straight from registers
   logic [9:0] sweep_addr;
   logic [9:0] sweep_addr_next;
   logic sweep_request;
@@ -353,7 +354,7 @@ module spot_flush
     end
   end
 
-  // record queue, two places, the head drives the port
+  // record queue
   logic [255:0] queue_head;
   logic [255:0] queue_second;
   logic [255:0] new_record;
