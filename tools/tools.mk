@@ -9,6 +9,10 @@ SYNTH_VERSION = gatesyn --version
 ROUTER_RUN = laypnr -exit
 ROUTER_VERSION = laypnr --version
 
+# options of the router's own tree builder: a bound on skew, without which it spends skew on timing, and no
+# copies of the clock multiplexers or gates
+export ROUTER_CTS_OPTIONS := -max_skew 0.25 -no_gate_clones
+
 # messages by which the router tells of an SDC name or list that matched nothing
 ROUTER_SDC_MISSES := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0367|STA-0368|STA-0471
 
