@@ -190,6 +190,8 @@ picture: $(BUILD)/6_place.odb
 versions:
 	@$(SYNTH_VERSION); $(ROUTER_VERSION); $(SIMULATOR_VERSION); $(EQUIV_VERSION)
 
+include flow/backend.mk
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,0 +1,52 @@
+.PHONY: cts route finish gds
+
+BACKEND_SCRIPTS := $(STAGE_SCRIPTS) constraints/shift.sdc flow/scenes.tcl
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+PYTHON_EXE ?= python3
+
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# clock trees with their trunks, then repairs with the trees
+$(STAMPS)/cts: $(BUILD)/6_place.odb FORCE
+	$(call stamp,$@,$< $(BACKEND_SCRIPTS) flow/cts.tcl tools/tools.mk,$(SETTINGS))
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts
+	$(call layout,flow/cts.tcl,$(LOGS)/cts.log)
+	@grep "^timing: after repair\|^cts: hold cells\|^cts: wall" $(LOGS)/cts.log
+
+# global routing, repairs on it, antennas, fillers, detailed routing
+$(STAMPS)/route: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$@,$< $(BACKEND_SCRIPTS) flow/route.tcl,$(SETTINGS))
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
+	$(call layout,flow/route.tcl,$(LOGS)/route.log)
+	@grep "^route:" $(LOGS)/route.log
+
+# final database, DEF, netlist, parasitics, timing of both modes and a picture
+$(STAMPS)/finish: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$@,$< $(BACKEND_SCRIPTS) flow/finish.tcl flow/final_picture.tcl,$(SETTINGS))
+
+$(BUILD)/final.odb: $(STAMPS)/finish
+	$(call layout,flow/finish.tcl,$(LOGS)/finish.log)
+	@grep "^timing:\|^clocks:\|^finish:" $(LOGS)/finish.log
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/final_picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# GDS of the block with the layouts of the kit's cells and SRAMs
+$(STAMPS)/gds: $(BUILD)/final.def FORCE
+	$(call stamp,$@,$< scripts/merge_gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  $(MACRO_GDS) $(PLATFORM_DIR)/sg13g2.map,$(SETTINGS))
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	@echo "merge: $@"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  $(foreach gds,$(MACRO_GDS),--gds $(gds)) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_TOP) --out $@ \
+	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/gds.log

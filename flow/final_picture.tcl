@@ -1,0 +1,12 @@
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+  read_lef $sram/lef/$macro.lef
+}
+read_def $build/final.def
+
+save_image -resolution 2.0 $build/reports/final.png
