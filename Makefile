@@ -36,7 +36,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_THREADS
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
-.PHONY: ci ci-steps function-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
+.PHONY: ci function-checks signoff own-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
   check-floorplan check-floorplan-fails signoff-early ci-flow picture versions clean FORCE
 
 # stages, each a database restarted from the one before
@@ -191,6 +191,25 @@ versions:
 	@$(SYNTH_VERSION); $(ROUTER_VERSION); $(SIMULATOR_VERSION); $(EQUIV_VERSION)
 
 include flow/backend.mk
+
+# the whole sign-off from the committed files: the command's run, then the project's own checks
+OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
+  hold-report-fails utilization
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own checks: $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

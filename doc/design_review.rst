@@ -100,7 +100,7 @@ until that test exists.
      - serious
      - In test mode each reset synchronizer passes its port straight
        through, and the reset ports are held deasserted during shift.
-     - open
+     - scan shift simulation (``make scan-sim``), ``scan``
    * - DR-9
      - A flush that reads 400 records and then sweeps a second time needs
        about 1,390 cycles against the 1,100-cycle bound.
@@ -125,7 +125,7 @@ until that test exists.
      - The windows are met at the slow corner. At the fast corner the three
        trees are held to a common fast-to-slow ratio within 10%, and the
        absolute window stays open with its figure.
-     - open
+     - clock report (``make clock-report``), R03
    * - DR-12
      - A macro data hold of about 1.0 ns against a 0.34 ns register
        clock-to-output misses by about 0.72 ns at slow and 0.27 ns at fast on
@@ -133,7 +133,7 @@ until that test exists.
      - serious
      - Macro clock pins are tapped about 0.3 ns early, and delay cells are
        placed on the register side, budgeted at 2.5% of standard-cell area.
-     - open
+     - hold report (``make hold-report``), R03
    * - DR-13
      - The accumulator writes three cycles after its read, so two runs of one
        spot in one row read a stale record.
@@ -160,7 +160,9 @@ until that test exists.
      - The sums overflow once a spot passes 2\ :sup:`20` pixels.
      - minor
      - The pixel count saturates with a flag that freezes the sums.
-     - ``saturation``
+     - model self-test only: a spot of 2\ :sup:`20` pixels needs 16 full
+       frames, beyond the bench's time budget, so the RTL's saturation is
+       not run at the top level (open)
 
    * - DR-17
      - A 20-bit minimum size does not fit in a header beat beside the sync
@@ -174,24 +176,24 @@ until that test exists.
      - minor
      - pix_ready and spot_valid are held low in test mode, and the resets are
        asserted while test_mode changes.
-     - open
+     - ``scan``, scan shift simulation
    * - DR-19
      - The planned outline was 1.58:1, not 1.6:1.
      - minor
      - The die is a 1.6:1 rectangle sized from the synthesized area, with the
        core 20 um inside, rounded to the site grid.
-     - open
+     - floorplan check (``make check-floorplan``), R02
    * - DR-20
      - The core_clk pin lay over a macro.
      - minor
      - The pin sits in the gap between u_runs_a1 and u_moment0.
-     - open
+     - floorplan check (``make check-floorplan``)
    * - DR-21
      - The unit estimates summed to 28,500 cells, not 31,000.
      - minor
      - The list was completed, and the core is sized from the first
        synthesis.
-     - open
+     - R01
    * - SR-1
      - With 250 spots, a sweep of 512 cycles followed by emission through a
        two-record FIFO takes about 1,840 cycles, and emission alone about
@@ -206,8 +208,11 @@ until that test exists.
      - Unions in one frame leave a parent chain of 24 labels, and loading a
        later row needs 300 reads against a row time of 117 core cycles.
      - serious
-     - Each find of the loader writes its root into each non-root on its
-       path, so a chain is walked in full once.
+     - Each find of the loader writes its root into the first two non-roots
+       on its path, so every find shortens a chain. The 24-label staircase
+       then needs at most 69 reads in a row time. A deeper chain built with
+       no finds in between can still hold a row start for some cycles, which
+       the input FIFO absorbs up to 29 cycles.
      - ``labels``
 
    * - SR-3

@@ -747,9 +747,19 @@ cycles of link time. The remaining cycles of each row absorb the resolver's
 unions (one a cycle), loader stalls and the single-port macros'
 read-modify-write.
 
-The accumulator starts one operation every two cycles. With 32 runs in a row,
-accumulations take 64 of the row's 117.76 cycles, which leaves about 46% of
-the moment macro cycles for folds and the emitter's reads.
+The accumulator starts one accumulation every two cycles and one fold every
+four. With RUNS_PER_ROW = 24 runs in a row, accumulations take 48 of the
+row's 117.76 cycles, which leaves about 59% of the moment macro cycles for
+folds and the emitter's reads.
+
+Rows that unite many spots at once can outrun the accumulator. A bar that
+unites 24 separate runs in one row issues 23 folds, about 92 issue cycles
+beside the row's own accumulations, and the resolver then waits on the
+accumulator's queue. The overflow run of the testbench shows 95 link stall
+cycles in such rows (a 24-run bar, and bands of two-label U shapes). The
+workload run, with about 200 spots a frame, shows none. The link is free of
+backpressure for pictures whose unions per row stay within the cycles that a
+row leaves free, and this limit stands as an open item.
 
 The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
 It reads one run and makes one parent read a cycle, so a row of m runs whose
@@ -757,7 +767,7 @@ labels are k\ :sub:`i` hops from their roots costs about m + sum(k\ :sub:`i`)
 reads plus 8 cycles of latency. Compression leaves a label found in one row
 at most one hop from its root, plus one hop for each union of its root since.
 In the interlocking stripes of second-review case SR-2 (24 stripes, one
-bridge a row) this is at most 2 hops, and 32 runs at 2 hops are 96 reads and
+bridge a row) this is at most 2 hops, and 24 runs at 2 hops are 72 reads and
 8 cycles of latency, within 117.76 cycles. A unit simulation of the resolver and
 loader at the link rate measured at most 69 parent reads in a row, with no
 wait at any row start.
@@ -791,7 +801,8 @@ the moment macro cycles that frame f + 1 leaves free, which also fits within
 924 cycles.
 
 Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
-pace. The flush time of the integrated block is to be measured.
+pace. The workload run of the testbench measures 911 core cycles for its
+longest flush, which sends 235 spot records.
 
 Size
 ====
@@ -799,7 +810,8 @@ Size
 The sizing parameter is RUNS_PER_ROW, planned at 32 and accepted from 24 to
 48. At 32 the resolver holds 128 runs of 25 bits in its four sets. The first
 synthesis of the whole block sets RUNS_PER_ROW to the value that comes
-nearest 31,000 cells, and the core is sized from that synthesis.
+nearest 31,000 cells, and the core is sized from that synthesis. It gave
+53,299 cells at 32 and 49,697 at 24, so RUNS_PER_ROW is 24.
 
 .. table:: Cells at RUNS_PER_ROW = 32
 
@@ -807,17 +819,17 @@ nearest 31,000 cells, and the core is sized from that synthesis.
    unit                                plan         unit synthesis
    ==================================  ===========  =====================
    label resolver                      9,000        19,467
-   moment accumulator                  6,500        to be measured
+   moment accumulator                  6,500        9,628
    input FIFO                          3,000        2,252
-   closure, flush and emitter          2,800        to be measured
+   closure, flush and emitter          2,800        11,913
    run extractor                       2,500        4,439
    label pool                          2,000        3,857
    output FIFO                         1,800        2,240
    union-find engine                   1,500        408
    run lists and loader                1,000        5,501
    parser                              800          820
-   clocks, resets and wrappers         300          to be measured
-   total                               31,200       about 54,000
+   clocks, resets and wrappers         300          not synthesized alone
+   total                               31,200       about 60,500
    ==================================  ===========  =====================
 
 The unit syntheses were made at the slow corner and 8.695 ns, each unit
@@ -825,7 +837,10 @@ alone. They hold about 12,000 registers and 0.98 mm\ :sup:`2` of standard
 cells, 1.15 mm\ :sup:`2` with scan flops. Most of the excess over the plan is
 the hold multiplexer of each register with an enable, since the kit has no
 enable flop, and the comparators and loads of the resolver's four held sets.
-The count of the whole block is to be measured by its first synthesis.
+The whole block at RUNS_PER_ROW = 24 synthesizes to 49,697 cells with
+11,507 registers. The closed-root maps and the four-record output FIFO, which
+answer the second review's flush case, hold about 2,000 of the registers
+that the plan did not count.
 
 Floorplan
 =========
@@ -853,6 +868,10 @@ the core is then rounded to whole sites and rows.
    die                                 2,515 x 1,572 um    2,505 x 1,565 um    about 2,830 x 1,770
                                                                                um
    ==================================  ==================  ==================  ====================
+
+The whole block at RUNS_PER_ROW = 24 has 1.157 mm\ :sup:`2` of standard cells
+with scan flops and one tie cell for each tied pin, a core of 4.79
+mm\ :sup:`2` and a die of 2,822.88 x 1,765.26 um (1.599:1).
 
 The plan's figure assumes 6,400 scan flops at 63.5 um\ :sup:`2` and 25,000
 other cells at about 9 um\ :sup:`2`. The stand-in netlist has the real ports,

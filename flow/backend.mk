@@ -50,3 +50,17 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	  $(foreach gds,$(MACRO_GDS),--gds $(gds)) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_TOP) --out $@ \
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/gds.log
+
+# hand-off views: abstract, timing views at both corners, netlist, parasitics, GDS and the constraints of both modes
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(BUILD)/final.gds
+	@cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_TOP).v
+	@cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN_TOP).spef
+	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP).gds
+	@cp constraints/func.sdc $(VIEWS)/$(DESIGN_TOP).func.sdc
+	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN_TOP).shift.sdc
+	@ls $(VIEWS)
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc
+	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log,VIEW_CORNER=$*)

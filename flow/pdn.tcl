@@ -16,11 +16,12 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core_grid -layers {Metal5 TopMetal1} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {4.5 4.5}
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # Metal5 runs along the rails, so each strap lies on a rail of its own net, ground on rail 2 and power on rail 7 of
-# every twelve. Every rail reaches TopMetal1 through via stacks where a TopMetal1 strap crosses it. A direct
-# Metal1 to Metal5 connection would lay via rows the whole length of each strap and leave no Metal2 or Metal4
-# track across it, which overflowed global routing by about 99,000 tracks.
+# every twelve, and the rails between straps reach TopMetal1 directly. The rail to strap vias are held to four
+# columns of cuts, because a via row the whole length of a strap leaves no Metal2 or Metal4 track across it, which
+# overflowed global routing by about 99,000 tracks.
 add_pdn_stripe -grid core_grid -layer Metal5 -width 2.2 -spacing 16.7 -pitch 45.36 -offset 6.46 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
