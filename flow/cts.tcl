@@ -109,7 +109,7 @@ proc insert_chain {loads count cell prefix points} {
   for {set i 0} {$i < $count} {incr i} {
     set index [dict get [dict incr ::chain_count $prefix] $prefix]
     set inst [odb::dbInst_create $block $master ${prefix}_$index]
-    set out [odb::dbNet_create $block ${prefix}_$index]
+    set out [odb::dbNet_create $block ${prefix}_${index}_out]
     $out setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm X] connect $out
