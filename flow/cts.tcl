@@ -378,7 +378,7 @@ foreach macro $macros_placed {
     }
 
     set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_index]
-    set tap_net [odb::dbNet_create $block clock_tap_$tap_index]
+    set tap_net [odb::dbNet_create $block clock_tap_${tap_index}_out]
     incr tap_index
     $tap_net setSigType CLOCK
     set box [$iterm getBBox]

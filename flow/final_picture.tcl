@@ -10,3 +10,6 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} 
 read_def $build/final.def
 
 save_image -resolution 2.0 $build/reports/final.png
+
+# small picture for the README
+save_image -resolution 3.5 $build/reports/final_small.png
