@@ -69,7 +69,7 @@ module moment_accumulator
   logic mem_we;
   logic mem_emitter;
   label_t mem_addr;
-  logic [63:0] mem_rdata [4];
+  logic [3:0][63:0] mem_rdata;
   moment_record_t write_q;
   label_t write_addr;
 

@@ -102,7 +102,7 @@ module pixel_fifo (
   end
 
   // storage, one clock gate per entry in place of the write multiplexers
-  logic [64:0] storage [DEPTH];
+  logic [DEPTH-1:0][64:0] storage;
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry

@@ -102,7 +102,7 @@ module run_extractor
 
   // segments of a beat
   logic [3:0] starts;
-  logic [1:0] starts_before [4];
+  logic [3:0][1:0] starts_before;
   logic [3:0] first_mask;
   logic [3:0] second_mask;
 
@@ -359,7 +359,7 @@ module run_extractor
   end
 
   // output queue
-  logic [94:0] queue [2];
+  logic [1:0][94:0] queue;
   logic [94:0] head;
   logic [1:0] queue_count;
   logic queue_write;

@@ -92,7 +92,7 @@ module spot_fifo (
   end
 
   // storage, one clock gate per record slot
-  logic [255:0] storage [SLOTS];
+  logic [SLOTS-1:0][255:0] storage;
   logic [SLOTS-1:0] slot_clk;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

@@ -260,7 +260,7 @@ module spot_flush
   logic sweep_back;
   label_t sweep_back_addr;
   logic [2:0] sweep_frees;
-  label_t sweep_queue [4];
+  label_t [3:0] sweep_queue;
   logic [1:0] sweep_head;
   logic sweep_free;
   logic sweep_write;
