@@ -18,12 +18,13 @@ proc note {line} {
 }
 
 # routing capacity by layer
-# Global routing fills about a fifth of the tracks on each layer, so only small shares
-# are held back for the detailed router. The stock 0.65 on Metal2, and 0.3 and 0.1 after it, left a few gcell edges
-# over the macros' pin rows above their reduced capacity.
+# Global routing fills about a fifth of the tracks on each layer, so only small shares are held back for the
+# detailed router. The stock 0.65 on Metal2, and 0.3 and 0.1 after it, left a few gcell edges over the macros' pin
+# rows above their reduced capacity. Metal4 keeps its whole capacity, because one vertical edge at the north-east
+# corner of u_moment2 went one track over a 5% reserve while its real tracks were free, at 17% use of the layer.
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Routing goes on only without overflow. The router writes every gcell edge that is short of tracks into the
