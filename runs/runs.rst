@@ -1,19 +1,25 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Timing is at the slow
+One row per run that reached a stage worth recording. WS is the worst setup slack, negative where the clock is missed. Timing is at the slow
 corner unless the row says otherwise; hold is the worst hold slack at the fast
 corner. The record of each run that decided something is linked in the first
 column.
 
 .. table:: Runs
 
-   ==========================================  =======  ===============  ========  ========  =========  ========  =====  ==========
-   run                                         commit   stage reached    WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)
-   ==========================================  =======  ===============  ========  ========  =========  ========  =====  ==========
-   `R01 <r01_first_synthesis.rst>`_            e8e3e08  synthesis        -1.50     -115.2    n/a        n/a       n/a    2,292,119
-   `R02 <r02_first_placement.rst>`_            2fe971b  placement        0.000     0.000     n/a        n/a       n/a    2,526,818
-   ==========================================  =======  ===============  ========  ========  =========  ========  =====  ==========
+   ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
+   run                                         commit   stage reached         WS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)
+   ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
+   `R01 <r01_first_synthesis.rst>`_            e8e3e08  synthesis             -1.50     -115.2    n/a        n/a       n/a    2,292,119
+   `R02 <r02_first_placement.rst>`_            2fe971b  placement             +0.486    0.000     n/a        n/a       n/a    2,526,818
+   `R03 <r03_first_routed_pass.rst>`_          17f0f48  GDS                   +0.984    0.000     +0.034     0         0      2,570,852
+   `R04 <r04_first_signoff.rst>`_              b222c84  sign-off without DRC  +0.939    0.000     +0.037     0         0      n/a
+   ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2). R01's slack is the synthesis
-tool's own estimate with ideal clocks and fan-out wires.
+tool's own estimate with ideal clocks and fan-out wires, R02's is with ideal
+clocks after placement, and from R03 on the figures are the flow's own after
+extraction (worst setup slack at the slow corner, worst hold slack at the fast
+corner, both modes). DRC is the router's count; the kit's deck runs in the
+sign-off.
