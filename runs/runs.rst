@@ -23,3 +23,11 @@ clocks after placement, and from R03 on the figures are the flow's own after
 extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bc58e4e, the RTL of R04 and R05, on which the
+testbench, gate-level simulation, the register-level and equivalence checks,
+coverage and mutants pass. From there on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
