@@ -65,9 +65,9 @@ and is otherwise free for the chip's routing.
 
 The static IR drop limit is 3% per rail, from the chip's supply pads to the
 cells, and the drops of the top's grid and the block's grid add. The block's
-own share is to be measured from its grid with the current of the workload
-run, and the top's grid must keep its drop at each instance's pins within the
-remainder of 3%.
+own drop, fed over all its TopMetal1 pins with the current of the workload
+run (42.5 mW), is 0.06% on VDD and 0.05% on VSS (run R05), so the top's grid
+must keep its drop at each instance's pins within the remaining 2.9%.
 
 Clocks
 ======

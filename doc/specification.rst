@@ -1008,4 +1008,9 @@ register side of the pin, take the rest. About 890 sg13g2_dlygate4sd3_1 cells
 of 16.3 um\ :sup:`2` are 0.0145 mm\ :sup:`2`, 2.3% of the plan's standard-cell
 area, so 2.5% is set aside for them against the 8% limit for all hold
 buffers. These are estimates. The hold-buffer area at each corner, split into
-domain boundaries and scan, macro pins and ordinary paths, is to be measured.
+domain boundaries and scan, macro pins and ordinary paths, is measured by the
+hold report. On the routed layout of run R05 the hold repair left 676 cells
+(0.65% of standard-cell area): 464 on macro pins, 154 on domain boundaries and
+scan, 58 on ordinary paths. The report counts 169 of them as needed at the
+slow corner and 173 at the fast corner, all on macro pins, and the rest as
+margin of the repair.
