@@ -92,10 +92,20 @@ over all its TopMetal1 pins.
 
 The register-level check proved all but 66 of 37,227 compare points, which
 rest on 20,000 random cycles (the accumulator's y-sum pipeline registers,
-``u_accumulator.stage_sum_y``). Four of the six parts of the kit's DRC deck
-ended with no marker.
+``u_accumulator.stage_sum_y``). Five of the six extra parts of the kit's DRC deck
+ended with no marker, and of the main rules the front-end part is clean while
+the back-end and well parts are not:
 
-The run had not ended when this record was written: two parts of the kit's
-DRC deck and its main rules were still running after 50 minutes of their own,
-so the run has no verdict and ``runs/signoff.csv`` was not written. The power
+.. code-block:: text
+
+   back.lyrdb   1810 items  'M2.b'   edge pairs 0.05 um apart at y = 882.395 to 882.445 um, x = 1,792 to 2,460 um
+   wells.lyrdb   262 items  'NW.b1'  N-well polygons 1.66 x 291.8 um from y = 736.5 um, x = 2,171 to 2,465 um
+
+Both lie in and beside the centre-east moment stack (u_moment2 over u_moment3,
+back to back). The cause is not traced yet; the macro pairs abut with no gap
+and the grid's via stacks and the fillers near them are the first suspects.
+
+The run had not ended when this record was written: one part of the deck was
+still running after an hour of its own, so the run has no verdict and
+``runs/signoff.csv`` was not written. The power
 and drop figures are those of the same layout's ``--only power,ir`` run.

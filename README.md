@@ -22,9 +22,10 @@ west and the spot port on the east.
 The figures come from the layout that the committed flow builds at commit
 586bf27 (RTL frozen at bc58e4e) and the runs named in the table (records in
 [runs/](runs/runs.rst)). The block is **not signed off**: the whole sign-off
-run R05 on that layout passed every group that ended, but two parts of the
-DRC deck had not ended when these figures were written, so it has no verdict
-yet. Timing figures are the flow's own after extraction; the sign-off's slack
+run R05 on that layout passed every group that ended, but its DRC shows
+markers (M2.b and NW.b1) in and beside the centre-east moment stack, and one
+part of the deck had not ended when these figures were written, so the run
+has no verdict yet. Timing figures are the flow's own after extraction; the sign-off's slack
 check, with its own extraction, passed in both modes at both corners. Every open item is listed below and in `signoff/pending`.
 
 | target | specification | measured | run | state |
@@ -43,7 +44,7 @@ check, with its own extraction, passed in both modes at both corners. Every open
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, sign-off routing) | R05 | met |
 | static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over the block's TopMetal1 pins | R05 | met at block level |
 | size | about 31,000 cells, ten SRAMs | 49,574 cells at RUNS_PER_ROW = 24, ten SRAMs | R01 | over the estimate, within the 62,000-cell limit |
-| DRC, LVS | kit decks, no waiver | four of the six parts of the DRC deck clean, the rest unfinished; LVS passes | R05 | DRC open |
+| DRC, LVS | kit decks, no waiver | DRC (deck not finished): 1,810 M2.b and 262 NW.b1 markers in and beside the centre-east moment stack, other parts clean; LVS passes | R05 | DRC open |
 
 ## What is closed and what is open
 
@@ -60,9 +61,12 @@ reason from a report, a review or a failing test, named in its commit.
 
 Open, each with its figure (also in `signoff/pending` where a check fails):
 
-- The whole sign-off run R05 had not finished its DRC (two parts of the
-  kit's deck and its main rules still running after 50 minutes) when this
-  state was committed; every other group passed. It must be run to the end.
+- DRC: R05's deck found 1,810 M2.b markers in a line at y = 882.4 um and
+  262 NW.b1 markers on N-well strips 292 um tall between x = 2,171 and
+  2,465 um, in and beside the centre-east moment stack; the cause is not yet
+  traced. One part of the deck had not ended when this state was committed,
+  so R05 has no verdict and `runs/signoff.csv` is not written yet. Every
+  other group of R05 passed.
 - Dense unions outrun the moment accumulator's fold rate: the overflow run
   shows 95 link stall cycles (a bar uniting 24 runs in one row, bands of
   two-label U shapes). The workload run has none.
