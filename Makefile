@@ -185,7 +185,8 @@ ci-flow: place check-constraints check-constraints-fails equivalence check-floor
 
 # layout picture from the placed DEF
 picture: $(BUILD)/6_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/PLACED.def PICTURE_NAME=placed QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 versions:
 	@$(SYNTH_VERSION); $(ROUTER_VERSION); $(SIMULATOR_VERSION); $(EQUIV_VERSION)
@@ -196,14 +197,19 @@ include flow/backend.mk
 OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
   hold-report-fails utilization
 
+# $(call run_steps,LABEL,TARGETS): every target in turn, then one closing line of passes and failures
+define run_steps
+@passed=0; failed=0; \
+for step in $(2); do \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 own-checks:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own checks: $$check failed"; fi; \
-	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,checks,$(OWN_CHECKS))
 
 signoff: gds views
 	@status=0; \
@@ -223,12 +229,6 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
 
 include tests/checks.mk

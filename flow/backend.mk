@@ -27,12 +27,13 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 
 # final database, DEF, netlist, parasitics, timing of both modes and a picture
 $(STAMPS)/finish: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$@,$< $(BACKEND_SCRIPTS) flow/finish.tcl flow/final_picture.tcl,$(SETTINGS))
+	$(call stamp,$@,$< $(BACKEND_SCRIPTS) flow/finish.tcl flow/picture.tcl,$(SETTINGS))
 
 $(BUILD)/final.odb: $(STAMPS)/finish
 	$(call layout,flow/finish.tcl,$(LOGS)/finish.log)
 	@grep "^timing:\|^clocks:\|^finish:" $(LOGS)/finish.log
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/final_picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	@PICTURE_DEF=$(BUILD)/final.def PICTURE_NAME=final QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
