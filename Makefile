@@ -211,9 +211,12 @@ endef
 own-checks:
 	$(call run_steps,checks,$(OWN_CHECKS))
 
+# the whole sign-off on a pinned core count; SIGNOFF_FLAGS=--record keeps its figures in runs/signoff.csv
+SIGNOFF_CORES := 12
+SIGNOFF_FLAGS :=
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -891,8 +891,8 @@ Placement
    ==============================  ==============================================================
    north edge, west to east        u_runs_a0, u_runs_a1, u_moment0, R0, pins facing south
    south edge, west to east        u_runs_b0, u_runs_b1, u_moment1, MX, pins facing north
-   centre                          u_parent0 (MX) over u_parent1 (R0), back to back
-   centre east                     u_moment2 (MX) over u_moment3 (R0), back to back
+   centre                          u_parent0 (MX) over u_parent1 (R0), back to back, 2.52 um apart
+   centre east                     u_moment2 (MX) over u_moment3 (R0), back to back, 2.52 um apart
    west strip                      pixel pins, input FIFO, parser, run extractor
    west centre                     resolver, label pool, loader, between the run list banks
    centre                          union-find engine around the parent copies
@@ -903,7 +903,10 @@ Placement
 All signal pins of both macros lie on the bottom edge in R0, on Metal2, and
 the supply pins VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole
 height. R0 therefore faces the pins south and MX faces them north, so each
-centre stack faces its pins away from the stack. The parent stack sits at the
+centre stack faces its pins away from the stack. The two macros of a stack
+keep 2.52 um between their pin-free edges: abutted, the 512x64 macros' edge
+Metal2 shapes stand 0.05 um apart and their array N-wells meet, which breaks
+the kit's M2.b and NW.b1 rules. The parent stack sits at the
 core's centre unless that leaves less than 160 um between it and the moment
 stack. The east strip is sized from the area of the flush and the output FIFO
 at a placement density of 0.6, plus one halo.

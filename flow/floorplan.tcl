@@ -159,7 +159,7 @@ put_macro [dict get $macro runs_b0] $west_x $south_y MX
 put_macro [dict get $macro runs_b1] $middle_x $south_y MX
 put_macro [dict get $macro moment1] $east_x $south_y MX
 
-# centre stacks, back to back on the core's middle line
+# centre stacks, back to back about the core's middle line
 # the east strip takes the flush and the output FIFO at the placement density, beside the moment stack's halo, and
 # the channel between the stacks keeps room for the union-find and accumulator logic
 set strip_density 0.60
@@ -177,10 +177,16 @@ set moment_x [snap [expr {$core_x1 - $east_strip - $wide_width}] $pitch_x down]
 set parent_x [snap [expr {min(($core_x0 + $core_x1 - $parent_width) / 2, $moment_x - $stack_channel - $parent_width)}] $pitch_x down]
 puts [format "floorplan: %-32s %.1f um for %.0f um2" "east strip" $east_strip $east_area]
 
-put_macro [dict get $macro moment2] $moment_x $centre_y MX
-put_macro [dict get $macro moment3] $moment_x [expr {$centre_y - $wide_height}] R0
-put_macro [dict get $macro parent0] $parent_x $centre_y MX
-put_macro [dict get $macro parent1] $parent_x [expr {$centre_y - $parent_height}] R0
+# the pin-free edges of a stack's pair face each other across a gap: abutted, the 512x64 SRAMs' edge Metal2 stands
+# 0.05 um from its mirror image (M2.b) and their array wells merge across the line (NW.b1); 2.52 um clears Metal2 to
+# TopMetal2 spacing and the 1.8 um well rule
+set stack_gap 2.52
+set upper_y [expr {$centre_y + $stack_gap / 2}]
+set lower_top [expr {$centre_y - $stack_gap / 2}]
+put_macro [dict get $macro moment2] $moment_x $upper_y MX
+put_macro [dict get $macro moment3] $moment_x [expr {$lower_top - $wide_height}] R0
+put_macro [dict get $macro parent0] $parent_x $upper_y MX
+put_macro [dict get $macro parent1] $parent_x [expr {$lower_top - $parent_height}] R0
 
 # legal macro places inside the core, apart and on the manufacturing grid
 set grid [[$db getTech] getManufacturingGrid]

@@ -19,6 +19,8 @@ FREE_LAYER = "TopMetal2"
 NORTH = ["runs_a0", "runs_a1", "moment0"]
 SOUTH = ["runs_b0", "runs_b1", "moment1"]
 STACKS = [("parent0", "parent1"), ("moment2", "moment3")]
+# abutted, the SRAMs' edge Metal2 and array wells break the spacing rules; a stack's pair keeps this gap
+STACK_GAP = 2.52
 CHAINS = {"core_clk": 6, "pix_clk": 1, "tx_clk": 1}
 
 failures = []
@@ -164,10 +166,10 @@ def main():
     for upper, lower in STACKS:
         if macros[upper]["orient"] != "FS" or macros[lower]["orient"] != "N":
             wrong.append(f"{upper} and {lower} are {macros[upper]['orient']} and {macros[lower]['orient']}, planned FS and N")
-        if abs(edges(upper)[1] - edges(lower)[3]) > GRID or abs(edges(upper)[0] - edges(lower)[0]) > GRID:
-            wrong.append(f"{upper} is not back to back over {lower}")
+        if abs(edges(upper)[1] - edges(lower)[3] - STACK_GAP) > GRID or abs(edges(upper)[0] - edges(lower)[0]) > GRID:
+            wrong.append(f"{upper} is not back to back over {lower} with a gap of {STACK_GAP} um")
     report("macro places", not wrong, "; ".join(wrong) if wrong else "north row N, south row FS, each flush with "
-           "its edges, stacks back to back with FS over N")
+           f"its edges, stacks back to back with FS over N, {STACK_GAP} um apart")
     report("macro status", all(m["status"] in ("FIXED", "FIRM") for m in macros.values()),
            "every macro FIXED" if all(m["status"] == "FIXED" for m in macros.values()) else "some macro is not fixed")
     report("macro grid", all(abs(m[axis] / GRID - round(m[axis] / GRID)) < 1e-6 for m in macros.values() for axis in "xy"),
