@@ -19,7 +19,7 @@ else
 endif
 
 .PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
-  hold-report-fails utilization
+  hold-report-fails utilization wells wells-fails
 
 # $(call netlist_sim,TOP,TESTBENCH,NETLIST,LOG) writes the file list beside the log and the exit status to LOG.status
 define netlist_sim
@@ -123,3 +123,21 @@ hold-report-fails: $(CHECKS)/heavy_hold.odb
 	@if [ "$$(cat $(LOGS)/hold_report_fails.log.status)" != 0 ] && grep -q "FAIL hold buffers take" \
 	    $(LOGS)/hold_report_fails.log; then echo "the hold report refused the overrun, as it must"; \
 	  else echo "the hold report passed hold buffers over the target"; exit 1; fi
+
+# the kit's well rules on the merged GDS with the SRAMs' own layout inside, where the sign-off reads black boxes
+WELLS := $(CHECKS)/wells
+wells: $(BUILD)/final.gds
+	@mkdir -p $(CHECKS) $(LOGS)
+	@python3 scripts/check_wells.py --gds $(BUILD)/final.gds --top $(DESIGN_TOP) --folder $(WELLS)/final \
+	  > $(LOGS)/wells.log 2>&1; echo $$? > $(LOGS)/wells.log.status; grep "^wells:" $(LOGS)/wells.log
+	@test "$$(cat $(LOGS)/wells.log.status)" = 0 && grep -q "^wells: PASS" $(LOGS)/wells.log
+
+# the parent stack pushed back to back must break the well rules at its seam
+wells-fails: $(BUILD)/final.gds
+	@mkdir -p $(CHECKS) $(LOGS)
+	@$(PYTHON_EXE) tests/cases/abutted_stack.py --gds $(BUILD)/final.gds --output $(CHECKS)/abutted_stack.gds
+	@python3 scripts/check_wells.py --gds $(CHECKS)/abutted_stack.gds --top $(DESIGN_TOP) --folder $(WELLS)/abutted \
+	  > $(LOGS)/wells_fails.log 2>&1; echo $$? > $(LOGS)/wells_fails.log.status; grep "^wells:" $(LOGS)/wells_fails.log
+	@if [ "$$(cat $(LOGS)/wells_fails.log.status)" != 0 ] && grep -q "^wells: NW.b: " $(LOGS)/wells_fails.log; then \
+	    echo "the well check refused the abutted stack, as it must"; \
+	  else echo "the well check passed an abutted stack"; exit 1; fi
