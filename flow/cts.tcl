@@ -12,6 +12,10 @@ file delete $report_file
 # insertion windows at the slow corner, from the clock port to the register clock pins
 set windows {core_clk {2.4 3.0} pix_clk {1.6 2.2} tx_clk {1.6 2.2}}
 set macro_lead 0.3
+# a macro pin that every level leaves more than this much earlier than its target gets one cell more in front of
+# its buffer, the one of extra_tap_cells that brings it nearest (the levels step by 0.1 to 0.2 ns)
+set lead_tolerance 0.05
+set extra_tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 set max_fanout 8
 set trunk_cell sg13g2_buf_8
 set trunk_span 320.0
@@ -278,7 +282,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # macro clock pins ahead of their registers
 # Each macro clock pin gets a buffer of its own beside it, fed from the level of the tree above its leaf whose
 # latency comes nearest to that of the registers at its data pins less macro_lead, tried level by level. A level
-# that already drives max_fanout pins is passed over.
+# that already drives max_fanout pins is passed over. Where the nearest level still leaves the pin early by more
+# than lead_tolerance, one cell of extra_tap_cells goes in front of the buffer if it comes nearer.
 proc buffer_like {inst} {
   regexp {_(buf|inv|dlygate)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -377,8 +382,9 @@ foreach macro $macros_placed {
       lappend levels $net
     }
 
-    set buffer [odb::dbInst_create $block $tap_master clock_tap_$tap_index]
-    set tap_net [odb::dbNet_create $block clock_tap_${tap_index}_out]
+    set tap_name clock_tap_$tap_index
+    set buffer [odb::dbInst_create $block $tap_master $tap_name]
+    set tap_net [odb::dbNet_create $block ${tap_name}_out]
     incr tap_index
     $tap_net setSigType CLOCK
     set box [$iterm getBBox]
@@ -405,6 +411,40 @@ foreach macro $macros_placed {
     }
     reconnect [$buffer findITerm A] [lindex $best 1]
     $buffer setDoNotTouch 1
+
+    # still too early: one cell more between the level and the buffer, if one comes nearer to the target
+    if {[lindex $best 0] < $target - $lead_tolerance} {
+      set feed [lindex $best 1]
+      set spot [inst_center $buffer]
+      set extra_net [odb::dbNet_create $block ${tap_name}_in]
+      $extra_net setSigType CLOCK
+      reconnect [$buffer findITerm A] $extra_net
+      set chosen ""
+      foreach cell $extra_tap_cells {
+        set extra [odb::dbInst_create $block [$db findMaster $cell] ${tap_name}_delay]
+        place_at $extra [clear_point {*}$spot]
+        [$extra findITerm A] connect $feed
+        [$extra findITerm X] connect $extra_net
+        estimate_parasitics -placement
+        set value [latency $pin $clock func_slow]
+        if {abs($value - $target) < abs([lindex $best 0] - $target)} {
+          set best [list $value $feed]
+          set chosen $cell
+        }
+        odb::dbInst_destroy $extra
+      }
+      if {$chosen eq ""} {
+        reconnect [$buffer findITerm A] $feed
+        odb::dbNet_destroy $extra_net
+      } else {
+        set extra [odb::dbInst_create $block [$db findMaster $chosen] ${tap_name}_delay]
+        place_at $extra [clear_point {*}$spot]
+        [$extra findITerm A] connect $feed
+        [$extra findITerm X] connect $extra_net
+        $extra setDoNotTouch 1
+        note [format "%-42s %-6s one %s more in front of its buffer" [$macro getName] $pin_name $chosen]
+      }
+    }
 
     # a leaf buffer that drove only this pin goes
     set net $leaf
