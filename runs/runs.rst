@@ -16,6 +16,7 @@ column.
    `R03 <r03_first_routed_pass.rst>`_          17f0f48  GDS                   +0.984    0.000     +0.034     0         0      2,570,852
    `R04 <r04_first_signoff.rst>`_              b222c84  sign-off without DRC  +0.939    0.000     +0.037     0         0      n/a
    `R05 <r05_signoff_final_layout.rst>`_       586bf27  sign-off, DRC open    +0.905    0.000     +0.035     0         0      2,576,108
+   `R06 <r06_stack_gap.rst>`_                  d039be2  sign-off, skew open   +0.904    0.000     +0.053     0         0      2,574,210
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2). R01's slack is the synthesis
