@@ -954,7 +954,12 @@ stays open with its figure. Skew is met at both corners.
 
 The macros' clock pins are tapped about 0.3 ns ahead of the registers around
 them, inside the 0.6 ns skew. The early clock gives the macro read path 0.3 ns
-more and takes 0.3 ns off each macro input hold.
+more and takes 0.3 ns off each macro input hold. Each pin's buffer is fed from
+the tree level nearest that target; the levels step by 0.1 to 0.2 ns, so where
+the nearest level still leaves the pin more than 0.05 ns early, one more cell
+(buf_1, buf_2 or a delay cell, whichever comes nearest) goes in front of the
+buffer. Without it two run-list macros came 0.43 and 0.46 ns ahead and the
+skew among registers and macros reached 0.631 ns.
 
 Scan
 ----
