@@ -17,6 +17,7 @@ column.
    `R04 <r04_first_signoff.rst>`_              b222c84  sign-off without DRC  +0.939    0.000     +0.037     0         0      n/a
    `R05 <r05_signoff_final_layout.rst>`_       586bf27  sign-off, DRC open    +0.905    0.000     +0.035     0         0      2,576,108
    `R06 <r06_stack_gap.rst>`_                  d039be2  sign-off, skew open   +0.904    0.000     +0.053     0         0      2,574,210
+   `R07 <r07_signoff_pass.rst>`_               287f84f  SIGNOFF PASS          +0.844    0.000     +0.053     0         0      2,575,564
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2). R01's slack is the synthesis
@@ -24,7 +25,8 @@ tool's own estimate with ideal clocks and fan-out wires, R02's is with ideal
 clocks after placement, and from R03 on the figures are the flow's own after
 extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
-sign-off.
+sign-off. ``runs/signoff.csv`` holds the figures that R07's sign-off run wrote
+with ``--record``.
 
 RTL freeze
 ----------
