@@ -6,7 +6,9 @@ checkout of commit 287f84f (RTL frozen at bc58e4e): synthesis, floorplan with
 the centre stacks 2.52 um apart, scan, grid, placement, clock trees with the
 extra tap cell of R06's finding, routing, GDS and views, then the whole
 sign-off run on 12 cores with ``--record`` and the project's own checks. The
-figures of ``runs/signoff.csv`` are this run's.
+command ended with status 0 after 8,082 s (the DRC deck 6,016 s of it), and
+the own checks closed with ``checks: 11 passed, 0 failed``. The figures of
+``runs/signoff.csv`` are this run's.
 
 .. code-block:: text
 
