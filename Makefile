@@ -170,7 +170,7 @@ check-floorplan: $(BUILD)/6_place.odb
 # the check must refuse a macro turned away from the logic, on that item and for that reason alone
 check-floorplan-fails: $(BUILD)/6_place.odb
 	@python3 scripts/check_floorplan.py --def $(BUILD)/PLACED.def --lef $(TECH_LEF) --lef $(SC_LEF) \
-	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --flow flow --patch tests/cases/flipped_macro.def \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --flow flow --edit tests/cases/flipped_macro.edit \
 	  > $(LOGS)/check_floorplan_fails.log; status=$$?; grep FAIL $(LOGS)/check_floorplan_fails.log; \
 	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL  macro places' $(LOGS)/check_floorplan_fails.log)" = 1 ] \
 	    && [ "$$(grep -c '^FAIL' $(LOGS)/check_floorplan_fails.log)" = 2 ]; then \

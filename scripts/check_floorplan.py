@@ -101,7 +101,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
-    parser.add_argument("--patch", help="a DEF COMPONENTS fragment whose orientations replace those of the design")
+    parser.add_argument("--edit", help="a test case: lines 'orient COMPONENT ORIENT' that replace orientations")
     args = parser.parse_args()
 
     masters, layers = read_lef(args.lef)
@@ -109,11 +109,16 @@ def main():
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / scale for value in re.search(r"DIEAREA\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)", text).groups()]
     components = read_components(section(text, "COMPONENTS"), scale)
-    if args.patch:
-        for name, patched in read_components(section(open(args.patch).read(), "COMPONENTS"), scale).items():
-            if name not in components:
-                raise SystemExit(f"the patch names {name}, which the design lacks")
-            components[name]["orient"] = patched["orient"]
+    if args.edit:
+        for line in open(args.edit):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 3 or words[0] != "orient":
+                raise SystemExit(f"the edit line '{line.strip()}' is not 'orient COMPONENT ORIENT'")
+            if words[1] not in components:
+                raise SystemExit(f"the edit names {words[1]}, which the design lacks")
+            components[words[1]]["orient"] = words[2]
 
     macros = {}
     for name, component in components.items():
