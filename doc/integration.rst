@@ -30,8 +30,17 @@ The Makefile builds all views from the routed block.
    SPEF                  the parasitics of the routed block
    SDC                   one file per mode, func and shift, with the block's clocks and port
                          budgets
-   scan definition       the eight chains, their pins, domains and lengths
+   scan chains           the eight chains in shift order as traced in the routed layout: each
+                         chain's scan_in and scan_out pins, functional domain and length, and
+                         each flop's position and polarity
    ====================  ==========================================================================
+
+Each Liberty view is written in a session with only its own corner loaded, so
+that the fast view keeps the fast corner's delays. Its clock-to-output and
+check tables are indexed by the transition at the block's clock pin, so they
+hold no delay of a driver in front of that pin: views written from the
+routed layout of run R07 with the clock ports undriven came out byte for byte
+the same as with the constraints' port driver.
 
 The SRAM macros enter the block's timing through the kit's Liberty tables at
 the slow and fast corners, and their layout through the kit's GDS.

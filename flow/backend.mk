@@ -52,10 +52,12 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 
-# hand-off views: abstract, timing views at both corners, netlist, parasitics, GDS and the constraints of both modes
+# hand-off views: abstract, timing views at both corners, netlist, parasitics, GDS, the constraints of both modes
+# and the scan chains
 VIEWS := $(BUILD)/views
 .PHONY: views
-views: $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(BUILD)/final.gds
+views: $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(VIEWS)/$(DESIGN_TOP).scan_chains.txt \
+  $(BUILD)/final.gds
 	@cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_TOP).v
 	@cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN_TOP).spef
 	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP).gds
@@ -65,3 +67,14 @@ views: $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(BUILD)/
 
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc
 	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log,VIEW_CORNER=$*)
+
+# the chains in shift order, traced in the routed layout by the scan check's tracer, which also holds them to the
+# stitch report
+$(VIEWS)/$(DESIGN_TOP).scan_chains.txt: $(BUILD)/final.def $(BUILD)/reports/scan_chains.txt tests/scan/scan_chains.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: scan chains"
+	@CHAIN_DEF=$(BUILD)/final.def CHAIN_REPORT=$(BUILD)/reports/scan_chains.txt CHAIN_INCLUDE=$@.svh CHAIN_LIST=$@.new \
+	  $(ROUTER_RUN) tests/scan/scan_chains.tcl > $(LOGS)/views_scan_chains.log 2>&1 \
+	  || { tail -5 $(LOGS)/views_scan_chains.log; rm -f $@.new $@.svh; exit 1; }
+	@rm -f $@.svh
+	@mv $@.new $@

@@ -162,4 +162,23 @@ foreach entry $chains chain [lsearch -all $chains *] {
   }
 }
 close $out
+
+# the scan definition of the hand-off views, if asked for: each chain in shift order as traced here
+if {[info exists ::env(CHAIN_LIST)]} {
+  set out [open $::env(CHAIN_LIST) w]
+  puts $out "# $::env(DESIGN_TOP) scan chains, traced in [file tail $::env(CHAIN_DEF)] from each scan_in port to its scan_out port"
+  puts $out "# shift mode: test_mode = 1, scan_en = 1, scan_clk clocks every chain on its rising edge;"
+  puts $out "# the bit at scan_in\[N\] enters position 0 of chain N, and the last position drives scan_out\[N\]."
+  puts $out "# chain lines: chain, scan_in, scan_out, functional clock domain, length,"
+  puts $out "# and 1 where a bit leaves scan_out inverted against how it entered scan_in"
+  puts $out "# flop lines: position, instance, and 1 where the flop holds the bit inverted against scan_in"
+  foreach entry $chains chain [lsearch -all $chains *] {
+    lassign $entry domain members inverted
+    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] $domain [llength $members] $inverted"
+    foreach member $members position [lsearch -all $members *] {
+      puts $out "  $position [lindex $member 0] [lindex $member 1]"
+    }
+  }
+  close $out
+}
 puts "chains: [dict size $on_chain] flops on $chain_count chains"
