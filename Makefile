@@ -37,7 +37,7 @@ export SYNTH_THREADS
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci function-checks signoff own-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
-  check-floorplan check-floorplan-fails signoff-early ci-flow picture versions clean FORCE
+  x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early ci-flow picture versions clean FORCE
 
 # stages, each a database restarted from the one before
 synth: $(BUILD)/synth.v
@@ -162,6 +162,19 @@ $(BUILD)/equivalence.ok: $(BUILD)/6_place.odb $(BUILD)/reference.v tools/equival
 	@tail -1 $(LOGS)/equivalence.log
 	@touch $@
 
+# no x constant of the reference can be seen, so the equivalence job may treat it as don't-care
+X_DEFAULTS = python3 scripts/check_x_defaults.py --lib $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib))
+
+x-defaults: $(BUILD)/reference.v scripts/check_x_defaults.py
+	@$(X_DEFAULTS) --netlist $(BUILD)/reference.v --top $(DESIGN_TOP) --log $(LOGS)/x_defaults.log
+
+# the check must refuse an x default that reaches a register
+x-defaults-fails: scripts/check_x_defaults.py
+	@mkdir -p $(LOGS)
+	@$(X_DEFAULTS) --netlist tests/cases/unguarded_x.v --top unguarded_x --log $(LOGS)/x_defaults_fails.log; \
+	  if [ $$? -eq 1 ]; then echo "the x-default check refused the unguarded x, as it must"; \
+	  else echo "the x-default check did not refuse the unguarded x"; exit 1; fi
+
 # floorplan and scan targets on the placed design, and the bad case that the check must refuse
 check-floorplan: $(BUILD)/6_place.odb
 	@python3 scripts/check_floorplan.py --def $(BUILD)/PLACED.def --lef $(TECH_LEF) --lef $(SC_LEF) \
@@ -181,7 +194,8 @@ signoff-early: $(BUILD)/6_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/PLACED.def
 
 # the flow through placement with its checks, as CI runs it
-ci-flow: place check-constraints check-constraints-fails equivalence check-floorplan check-floorplan-fails signoff-early
+ci-flow: place check-constraints check-constraints-fails equivalence x-defaults x-defaults-fails check-floorplan \
+  check-floorplan-fails signoff-early
 
 # layout picture from the placed DEF
 picture: $(BUILD)/6_place.odb
@@ -225,8 +239,8 @@ clean:
 
 # checks on every landing: sign-off's function groups, then the flow through placement with its own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-CI_STEPS := function-checks place check-constraints check-constraints-fails equivalence check-floorplan \
-  check-floorplan-fails signoff-early
+CI_STEPS := function-checks place check-constraints check-constraints-fails equivalence x-defaults x-defaults-fails \
+  check-floorplan check-floorplan-fails signoff-early
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -57,6 +57,13 @@ designed floorplan; scan with eight single-domain chains; the clock trees in
 their windows; the project's own checks (scan shift simulation, four-state
 simulation, clock report, hold-buffer report by cause, utilization, the kit's
 well rules with the macros' own layout), each seen to fail on a bad input.
+The equivalence job of the CI flow lets the netlist take any value where the
+RTL's reference netlist holds an x (eight x constants, 63 bits, each the
+default input of a priority multiplexer that the reader builds from an if /
+else-if chain); `make x-defaults` proves with a SAT solver that none of them
+can reach a register, an output port or a cell or macro input in any state,
+which makes that setting sound, and refuses a netlist whose x reaches a
+register (`make x-defaults-fails`).
 The two macros of each centre stack keep 2.52 um between them: abutted, as in
 R05, their edge Metal2 broke M2.b and their wells NW.b. The sign-off's DRC
 lists 516 NW.b1 markers inside u_moment2 and u_moment3, which it does not
@@ -86,13 +93,6 @@ checks do not judge it):
   FIFO's read side asynchronously, and a reset of one side of the output FIFO
   can land within a load edge's setup window of the output register. The
   specification describes both.
-- The equivalence job of the CI flow treats an x of the RTL as don't-care.
-  The reference netlist holds eight x constants, each the default input of a
-  priority multiplexer that the reader builds from an if / else-if chain
-  (resolver, loader, flush). Read in the netlist: each reaches its register
-  only through a multiplexer selected by an OR; for six that OR takes the
-  chain's own condition, for the other two (resolver union state, loader
-  clear) its second input was not followed. Not proven unreachable.
 - Two bench scenes that catch loader mutants depend on label numbering and
   cycle timing, which the ports do not show, and could lose their grip after
   a timing change in the loader or the flush.
@@ -107,7 +107,8 @@ The test command, as CI runs it:
 
 It runs the sign-off command's function groups (lock, design, bench, coverage,
 mutants), then the flow through placement with its checks (constraints in both
-modes and their bad inputs, equivalence of the placed netlist with the RTL, the
+modes and their bad inputs, equivalence of the placed netlist with the RTL and
+the proof that its x settings are sound, with its bad input, the
 floorplan and scan check and its bad input, the early sign-off run), and ends
 with a pass and fail count.
 
@@ -115,13 +116,13 @@ with a pass and fail count.
 |---|---|
 | `make synth`, `make place` | synthesis, and the flow through legal placement |
 | `make gds` | clock trees, routing, final views and the merged GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes |
+| `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, the scan chains in shift order |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), each with its failing case |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
-machine), Verilator, OpenROAD, KLayout, Python 3, GNU make, the IHP SG13G2 PDK
+machine), Verilator, OpenROAD, KLayout, Yosys (the x-default proof), Python 3, GNU make, the IHP SG13G2 PDK
 in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). Flat timing across a hierarchy does not
