@@ -27,6 +27,9 @@ SIMULATOR_RUN = poppy sim --threads $(SIMULATOR_THREADS) -nospecify -D FUNCTIONA
 # $(call simulate_netlist,TOP,FILE LIST,INCLUDE FOLDER) exits non-zero on $error or a failed assertion
 simulate_netlist = $(SIMULATOR_RUN) --top $(1) -f $(2) $(addprefix -I ,$(3))
 
+# $(call simulate_rtl,TOP,FILE LIST,PLUSARGS): the RTL with the testbench's time unit, the same exit rule
+simulate_rtl = $(SIMULATOR_RUN) --timescale 1ns/1ps --top $(1) -f $(2) $(3)
+
 # equivalence: the RTL as a flat reference without the scan outputs, which the RTL ties low, then the job
 EQUIV_THREADS := 8
 EQUIV_BUDGET_S := 900
