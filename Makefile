@@ -209,7 +209,7 @@ include flow/backend.mk
 
 # the whole sign-off from the committed files: the command's run, then the project's own checks
 OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
-  hold-report-fails utilization wells wells-fails
+  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails
 
 # $(call run_steps,LABEL,TARGETS): every target in turn, then one closing line of passes and failures
 define run_steps
@@ -239,7 +239,7 @@ clean:
 
 # checks on every landing: sign-off's function groups, then the flow through placement with its own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-CI_STEPS := function-checks place check-constraints check-constraints-fails equivalence x-defaults x-defaults-fails \
+CI_STEPS := function-checks saturation-run saturation-run-fails place check-constraints check-constraints-fails equivalence x-defaults x-defaults-fails \
   check-floorplan check-floorplan-fails signoff-early
 
 function-checks:

@@ -160,9 +160,11 @@ until that test exists.
      - The sums overflow once a spot passes 2\ :sup:`20` pixels.
      - minor
      - The pixel count saturates with a flag that freezes the sums.
-     - model self-test only: a spot of 2\ :sup:`20` pixels needs 16 full
-       frames, beyond the bench's time budget, so the RTL's saturation is
-       not run at the top level (open)
+     - ``saturation`` (``make saturation-run``, in CI beside the sign-off's
+       bench runs, whose shared time 17 full frames exceed): one spot over
+       17 full frames saturates by accumulation during frame 16 and leaves
+       with count 2\ :sup:`20` - 1 and the flag; saturation reached by a
+       fold runs in the model self-test only
 
    * - DR-17
      - A 20-bit minimum size does not fit in a header beat beside the sync

@@ -19,7 +19,7 @@ else
 endif
 
 .PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
-  hold-report-fails utilization wells wells-fails
+  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails
 
 # $(call netlist_sim,TOP,TESTBENCH,NETLIST,LOG) writes the file list beside the log and the exit status to LOG.status
 define netlist_sim
@@ -31,6 +31,28 @@ endef
 
 # $(call netlist_edit,CASE,NETLIST,EDITED NETLIST)
 netlist_edit = python3 tests/netlist_edit.py --case $(1) --netlist $(2) --chains $(CHECKS)/chains.svh --output $(3)
+
+# the saturation case on the RTL: 17 full frames, beyond the time that the bench's runs share in the sign-off
+# $(call saturation_run,TEST,LOG)
+define saturation_run
+@mkdir -p $(CHECKS) $(LOGS)
+@printf '%s\n' $(RTL_FILES) tb/dace_spf_tb.sv $(NETLIST_MODELS) > $(CHECKS)/saturation.f
+@echo "simulator: dace_spf_tb +test=$(1) on the RTL"
+@$(call simulate_rtl,dace_spf_tb,$(CHECKS)/saturation.f,+test=$(1) +period_ns=8.695) > $(2) 2>&1; echo $$? > $(2).status
+@grep -E "flushes|ERROR|BENCH" $(2) | tail -4
+endef
+
+saturation-run: tests/cases/saturation.stim tests/cases/saturation.exp
+	$(call saturation_run,saturation,$(LOGS)/saturation_run.log)
+	@test "$$(cat $(LOGS)/saturation_run.log.status)" = 0 && grep -q "^BENCH PASS" $(LOGS)/saturation_run.log \
+	  && ! grep -qE "^BENCH FAIL|^ERROR" $(LOGS)/saturation_run.log
+
+# the run must refuse the saturated record when the saturation flag is not expected
+saturation-run-fails: tests/cases/saturation_unflagged.stim tests/cases/saturation_unflagged.exp
+	$(call saturation_run,saturation_unflagged,$(LOGS)/saturation_run_fails.log)
+	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_run_fails.log; \
+	  then echo "the saturation run refused the record without its flag, as it must"; \
+	  else echo "the saturation run passed a record against a wrong flag"; exit 1; fi
 
 # chain order and lengths, traced in the stitched layout and held to the stitch report
 $(CHECKS)/chains.svh: $(CHECK_DEF) $(REPORTS)/scan_chains.txt tests/scan/scan_chains.tcl

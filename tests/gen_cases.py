@@ -643,9 +643,42 @@ def scan():
     return program.write()
 
 
+# one spot over the whole frame for 17 frames: its count passes 2^20 - 1 during frame 16, so the record that the
+# end of the series flushes carries count 2^20 - 1 and the saturation flag. 17 full frames take about 4.5 ms,
+# beyond the time that the bench's runs share, so this case runs on its own (make saturation-run).
+
+def saturation():
+    program = Program('saturation')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 20)
+    for number in range(1, 18):
+        program.frame(number, program.picture([(0, 255, 0, 255, 3000)], 9, 800 + number))
+    program.end_of_series()
+    flushes = program.write()
+    spots = [spot for event in flushes for spot in event['spots']]
+    if len(spots) != 1 or not (spots[0][3] >> 3) & 1:
+        raise ModelError('saturation: the model does not flush one saturated spot')
+
+    # the failing case of the run: the same stimulus, with the record expected without its saturation flag
+    flagged = '%016x' % spots[0][3]
+    unflagged = '%016x' % (spots[0][3] & ~(1 << 3))
+    with open(os.path.join(CASES, 'saturation.stim')) as handle:
+        stimulus = handle.read()
+    with open(os.path.join(CASES, 'saturation.exp')) as handle:
+        expected = handle.read()
+    if expected.count(flagged) != 1:
+        raise ModelError('saturation: the flagged word is not found once in the expectation')
+    with open(os.path.join(CASES, 'saturation_unflagged.stim'), 'w') as handle:
+        handle.write(stimulus)
+    with open(os.path.join(CASES, 'saturation_unflagged.exp'), 'w') as handle:
+        handle.write(expected.replace(flagged, unflagged))
+    return flushes
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, labels, overflow, config, series, resets, scan):
+    for build in (workload, labels, overflow, config, series, resets, scan, saturation):
         build()
 
 

@@ -63,7 +63,11 @@ default input of a priority multiplexer that the reader builds from an if /
 else-if chain); `make x-defaults` proves with a SAT solver that none of them
 can reach a register, an output port or a cell or macro input in any state,
 which makes that setting sound, and refuses a netlist whose x reaches a
-register (`make x-defaults-fails`).
+register (`make x-defaults-fails`). `make saturation-run` runs one spot over
+17 full frames on the RTL, longer than the sign-off's bench runs may take
+together: its count saturates during frame 16 and the record leaves with
+count 2^20 - 1 and the saturation flag, as the model expects (and the run
+refuses the record when the flag is not expected, `make saturation-run-fails`).
 The two macros of each centre stack keep 2.52 um between them: abutted, as in
 R05, their edge Metal2 broke M2.b and their wells NW.b. The sign-off's DRC
 lists 516 NW.b1 markers inside u_moment2 and u_moment3, which it does not
@@ -80,9 +84,9 @@ checks do not judge it):
 - Dense unions outrun the moment accumulator's fold rate: the overflow run
   shows 95 link stall cycles (a bar uniting 24 runs in one row, bands of
   two-label U shapes). The workload run has none.
-- The saturation of a spot past 2^20 pixels is checked in the reference
-  model's self-test only; a top-level run would need 16 full frames, beyond
-  the bench's time budget.
+- A spot's saturation reached by a fold of two records is checked in the
+  reference model's self-test only; saturation by accumulation runs on the
+  RTL (`make saturation-run`).
 - The fast-corner insertion delays (1.088 to 1.172, 0.821 to 0.834 and 0.820
   to 0.823 ns) lie below the slow-corner windows, as the specification expects
   of these cells; the absolute fast-corner window stays open with these
@@ -106,7 +110,7 @@ The test command, as CI runs it:
     make ci
 
 It runs the sign-off command's function groups (lock, design, bench, coverage,
-mutants), then the flow through placement with its checks (constraints in both
+mutants), the saturation run on the RTL and its failing case, then the flow through placement with its checks (constraints in both
 modes and their bad inputs, equivalence of the placed netlist with the RTL and
 the proof that its x settings are sound, with its bad input, the
 floorplan and scan check and its bad input, the early sign-off run), and ends
@@ -118,7 +122,7 @@ with a pass and fail count.
 | `make gds` | clock trees, routing, final views and the merged GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, the scan chains in shift order |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), each with its failing case |
+| `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation run on the RTL, each with its failing case |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
