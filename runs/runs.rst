@@ -28,6 +28,12 @@ corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off. ``runs/signoff.csv`` holds the figures that R07's sign-off run wrote
 with ``--record``.
 
+Later commits add checks, records and a view, and change no input of the
+layout in a way that shows in it: ``make gds views`` from a clean checkout of
+commit 34a7462 gave R07's final DEF, netlist, SPEF, LEF and Liberty views
+unchanged (dates aside), and a GDS that KLayout's layout comparison finds
+identical, in 4 minutes 24 seconds.
+
 RTL freeze
 ----------
 
