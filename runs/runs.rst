@@ -18,6 +18,7 @@ column.
    `R05 <r05_signoff_final_layout.rst>`_       586bf27  sign-off, DRC open    +0.905    0.000     +0.035     0         0      2,576,108
    `R06 <r06_stack_gap.rst>`_                  d039be2  sign-off, skew open   +0.904    0.000     +0.053     0         0      2,574,210
    `R07 <r07_signoff_pass.rst>`_               287f84f  SIGNOFF PASS          +0.844    0.000     +0.053     0         0      2,575,564
+   `R08 <r08_signoff_head.rst>`_               e498cc2  SIGNOFF PASS          +0.844    0.000     +0.053     0         0      2,575,564
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2). R01's slack is the synthesis
@@ -26,7 +27,7 @@ clocks after placement, and from R03 on the figures are the flow's own after
 extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off. ``runs/signoff.csv`` holds the figures that R07's sign-off run wrote
-with ``--record``.
+with ``--record``; R08's run at commit e498cc2 wrote the same file again.
 
 Later commits add checks, records and a view, and change no input of the
 layout in a way that shows in it: ``make gds views`` from a clean checkout of

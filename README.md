@@ -24,7 +24,9 @@ The figures come from the layout that the committed flow builds at commit
 in one command from a clean checkout (run R07; records in
 [runs/](runs/runs.rst), sign-off figures in `runs/signoff.csv`). Commit 34a7462 rebuilds that layout unchanged: its `make gds views` from a
 clean checkout gave the same final DEF, netlist, SPEF and timing views, and a
-GDS that KLayout's layout comparison finds identical. The whole sign-off run ended **SIGNOFF PASS**: every check passed or had nothing to judge (frozen, rebuilt, levels, faults and record are N/A with their reasons), DRC and LVS included.
+GDS that KLayout's layout comparison finds identical. In that checkout,
+moved on to commit e498cc2, `make signoff SIGNOFF_FLAGS=--record` (run R08)
+ended SIGNOFF PASS again and wrote the same `runs/signoff.csv`. The whole sign-off run ended **SIGNOFF PASS**: every check passed or had nothing to judge (frozen, rebuilt, levels, faults and record are N/A with their reasons), DRC and LVS included.
 Timing figures marked "flow" are the flow's own after extraction; the
 sign-off's slack check, with its own extraction, passed in both modes at both
 corners. Flat timing across a hierarchy does not apply: the block is one
