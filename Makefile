@@ -168,12 +168,14 @@ X_DEFAULTS = python3 scripts/check_x_defaults.py --lib $(SLOW_LIB) $(foreach lib
 x-defaults: $(BUILD)/reference.v scripts/check_x_defaults.py
 	@$(X_DEFAULTS) --netlist $(BUILD)/reference.v --top $(DESIGN_TOP) --log $(LOGS)/x_defaults.log
 
-# the check must refuse an x default that reaches a register
+# the check must refuse an x default that reaches a register, and one that reaches a cell's input
 x-defaults-fails: scripts/check_x_defaults.py
 	@mkdir -p $(LOGS)
-	@$(X_DEFAULTS) --netlist tests/cases/unguarded_x.v --top unguarded_x --log $(LOGS)/x_defaults_fails.log; \
-	  if [ $$? -eq 1 ]; then echo "the x-default check refused the unguarded x, as it must"; \
-	  else echo "the x-default check did not refuse the unguarded x"; exit 1; fi
+	@for case in unguarded_x unguarded_x_cell; do \
+	  $(X_DEFAULTS) --netlist tests/cases/$$case.v --top $$case --log $(LOGS)/x_defaults_$$case.log; \
+	  if [ $$? -eq 1 ]; then echo "the x-default check refused $$case, as it must"; \
+	  else echo "the x-default check did not refuse $$case"; exit 1; fi; \
+	done
 
 # floorplan and scan targets on the placed design, and the bad case that the check must refuse
 check-floorplan: $(BUILD)/6_place.odb

@@ -27,17 +27,40 @@ def fail_to_run(message):
     sys.exit(2)
 
 
-def yosys_script(netlist, top, libs, stat_file, proof_file):
+def liberty_cells(paths):
+    """The cell names of the Liberty files, and the names of their output pins and buses."""
+    cells, outputs, others = set(), set(), set()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        cells.update(re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text))
+        for match in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            direction = re.compile(r"\bdirection\s*:\s*\"?(\w+)").search(text, match.end())
+            if direction and direction.group(1) == "output":
+                outputs.add(match.group(1))
+            else:
+                others.add(match.group(1))
+    if outputs & others:
+        fail_to_run(f"pins {sorted(outputs & others)} are outputs of some cells and not of others")
+    return sorted(cells), sorted(outputs)
+
+
+def yosys_script(netlist, top, libs, cells, outputs, stat_file, proof_file):
+    boxes = " ".join(f"t:{cell}" for cell in cells)
     lines = [f"read_liberty -lib {lib}" for lib in libs]
     lines += [
         f"read_verilog -icells {netlist}",
         f"hierarchy -check -top {top}",
-        # cells and macros become cut points: their outputs free inputs, their inputs compared outputs
-        "select -set box_out t:sg13g2_* t:RM_* %co1 w:* %i",
-        "select -set box_in t:sg13g2_* t:RM_* %ci1 w:* %i",
+        # cells and macros become cut points: the wires on their output pins free inputs, the wires on their other
+        # pins compared outputs (the selection's cone does not know a black box's pin directions, so they are named)
+        f"select -set boxes {boxes}",
+        f"select -set box_out @boxes %co1:+[{','.join(outputs)}] w:* %i",
+        "select -set box_in @boxes %x1 w:* %i @box_out %d",
         "expose -input @box_out",
         "expose @box_in",
-        "delete t:sg13g2_* t:RM_*",
+        "delete @boxes",
+        # nothing is left undriven or driven twice where the cells were
+        "check -assert",
         # each register is cut: its output becomes a free input, its data, clock and reset pins compared outputs
         "splitnets",
         "expose -evert-dff t:$*dff*",
@@ -74,6 +97,10 @@ def main():
         if not os.path.isfile(path):
             fail_to_run(f"{path} is missing")
 
+    cells, outputs = liberty_cells(args.lib)
+    if not cells or not outputs:
+        fail_to_run("the Liberty files name no cell or no output pin")
+
     with open(args.netlist) as handle:
         text = handle.read()
     sites = X_CONSTANT.findall(text)
@@ -86,7 +113,7 @@ def main():
         script = os.path.join(work, "check.ys")
         with open(script, "w") as handle:
             handle.write(yosys_script(os.path.abspath(args.netlist), args.top,
-                                      [os.path.abspath(lib) for lib in args.lib], stat_file, proof_file))
+                                      [os.path.abspath(lib) for lib in args.lib], cells, outputs, stat_file, proof_file))
         with open(args.log, "w") as log:
             result = subprocess.run(["yosys", "-q", "-l", os.path.abspath(args.log) + ".yosys", script],
                                     stdout=log, stderr=subprocess.STDOUT)

@@ -67,7 +67,7 @@ default input of a priority multiplexer that the reader builds from an if /
 else-if chain); `make x-defaults` proves with a SAT solver that none of them
 can reach a register, an output port or a cell or macro input in any state,
 which makes that setting sound, and refuses a netlist whose x reaches a
-register (`make x-defaults-fails`). `make saturation-run` runs one spot over
+register and one whose x reaches a cell's input (`make x-defaults-fails`). `make saturation-run` runs one spot over
 17 full frames on the RTL, longer than the sign-off's bench runs may take
 together: its count saturates during frame 16 and the record leaves with
 count 2^20 - 1 and the saturation flag, as the model expects (and the run
