@@ -32,13 +32,15 @@ endef
 # $(call netlist_edit,CASE,NETLIST,EDITED NETLIST)
 netlist_edit = python3 tests/netlist_edit.py --case $(1) --netlist $(2) --chains $(CHECKS)/chains.svh --output $(3)
 
-# the saturation case on the RTL: 17 full frames, beyond the time that the bench's runs share in the sign-off
+# the saturation case on the RTL: 17 full frames, beyond the time that the bench's runs share in the sign-off;
+# the testbench's core clock period is the first clock's, as in the bench's own runs
+BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 # $(call saturation_run,TEST,LOG)
 define saturation_run
 @mkdir -p $(CHECKS) $(LOGS)
 @printf '%s\n' $(RTL_FILES) tb/dace_spf_tb.sv $(NETLIST_MODELS) > $(CHECKS)/saturation.f
 @echo "simulator: dace_spf_tb +test=$(1) on the RTL"
-@$(call simulate_rtl,dace_spf_tb,$(CHECKS)/saturation.f,+test=$(1) +period_ns=8.695) > $(2) 2>&1; echo $$? > $(2).status
+@$(call simulate_rtl,dace_spf_tb,$(CHECKS)/saturation.f,+test=$(1) +period_ns=$(BENCH_PERIOD_NS)) > $(2) 2>&1; echo $$? > $(2).status
 @grep -E "flushes|ERROR|BENCH" $(2) | tail -4
 endef
 
