@@ -101,3 +101,10 @@ max = 0
 [[goal]]
 figure = "bench_flush_cycles"
 max = 1100
+
+# outline at RTL freeze: the 1.6:1 rectangle that 53% starting utilization gives the frozen design,
+# 2,822.88 x 1,765.26 um; area recovered later may shrink it, nothing may grow it
+
+[[goal]]
+figure = "die_area_um2"
+max = 4983200
