@@ -81,7 +81,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 
 # floorplan, macros, pins
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$@,$< $(STAGE_SCRIPTS) flow/floorplan.tcl,$(SETTINGS))
+	$(call stamp,$@,$< $(STAGE_SCRIPTS) flow/floorplan.tcl flow/ties.tcl,$(SETTINGS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout,flow/floorplan.tcl,$(LOGS)/floorplan.log)
@@ -119,7 +119,7 @@ $(BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 
 # repairs, legal placement, first timing
 $(STAMPS)/place: $(BUILD)/5_scan_stitch.odb FORCE
-	$(call stamp,$@,$< $(STAGE_SCRIPTS) flow/place.tcl flow/report_timing.tcl,$(SETTINGS))
+	$(call stamp,$@,$< $(STAGE_SCRIPTS) flow/place.tcl flow/ties.tcl flow/report_timing.tcl,$(SETTINGS))
 
 $(BUILD)/6_place.odb: $(STAMPS)/place
 	$(call layout,flow/place.tcl,$(LOGS)/place.log)

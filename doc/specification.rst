@@ -869,10 +869,6 @@ the core is then rounded to whole sites and rows.
                                                                                um
    ==================================  ==================  ==================  ====================
 
-The whole block at RUNS_PER_ROW = 24 has 1.157 mm\ :sup:`2` of standard cells
-with scan flops and one tie cell for each tied pin, a core of 4.79
-mm\ :sup:`2` and a die of 2,822.88 x 1,765.26 um (1.599:1).
-
 The plan's figure assumes 6,400 scan flops at 63.5 um\ :sup:`2` and 25,000
 other cells at about 9 um\ :sup:`2`. The stand-in netlist has the real ports,
 the ten macros and about 6,100 registers, and was used to build the flow. The
@@ -880,6 +876,62 @@ three 1P macros of an edge row take 2,353.4 um, so the core must be at least
 about 2,440 um wide to leave gaps of some 45 um between them, which needs
 about 0.59 mm\ :sup:`2` of standard cells or more. All three columns are
 estimates until the whole block is synthesized.
+
+Tied pins share tie cells. The synthesized netlist ties 10,693 pins: the
+reset pins of the storage flops, which have no reset, a few constant flop
+inputs, the macros' test, mask and delay pins, and the scan outputs until the
+chains are stitched. A tie cell drives at most 8 pins, each within 100 um of
+the cell's centre along x and y, and all in one band of 8 rows (30.24 um).
+
+The fanout bound is the kit's default_max_fanout of 8, which applies to the
+tie outputs because they carry no limit of their own. Tie cells have no drive
+tables, so their load is bounded by the library's default_max_capacitance of
+0.3 pF. The tied pin with the largest capacitance is a 2P macro address pin
+(A_BIST_ADDR[6], 14.0 fF), so eight pins leave 23.5 fF of wire each, which is
+128 um at 0.183 fF/um (Metal3, the highest in the flow's wire model). A wire
+that does not yet reach the tie cell's diffusion is held to the kit's antenna
+ratio without diffusion, 200 for the cumulative metal area. The tightest tied
+gate is the 2P macro's BIST_ADDR[7] input, 0.201 um\ :sup:`2` with a ratio of
+81 already used inside the macro, which leaves 23.9 um\ :sup:`2`, or 119 um of
+0.2 um wire. Once the wire joins the diffusion (0.30 um\ :sup:`2` in
+sg13g2_tielo, 0.39 um\ :sup:`2` in sg13g2_tiehi), the ratio rises to about
+6,000 and more, which no tie net approaches. The 100 um reach keeps every pin
+under both limits with 19% left for routing detours, and a shared net takes
+less wire than eight separate connections of that length.
+
+A macro pin lies 40 um or more from its tie cell, which stands in the first
+row beyond the halo, so macro pins share along the macro edge within the
+remaining reach. The band height was chosen on the global placement of run
+R08, where bands of 4, 8 and 16 rows gave 1,469, 1,403 and 1,372 tie cells
+with 125, 97 and 101 mm of wire (half-perimeter).
+
+Tie insertion comes before placement, so the floorplan gives each run of 8
+tied pins of one synthesized tie cell, in name order, a tie cell of its own.
+This keeps the bits of a register together and puts 1,338 tie cells into the
+core size. After legal placement the pins are regrouped by location. Along
+each band, in x order, a run of pins takes one tie cell at its centre until
+the run holds 8 pins or its farthest pin would pass the reach less two rows,
+which are kept for legalizing the tie cell. The repairs after that leave the
+tie cells alone, and the placement stage stops if a tie cell drives more than
+8 pins or lies more than 100 um from one.
+
+.. table:: Tie cells and core
+
+   ==================================  ==========================  ==========================
+   figure                              one tie cell a pin          shared
+   ==================================  ==========================  ==========================
+   tie cells at the floorplan          10,693                      1,338
+   tie cells after placement           3,320                       1,401 (1,254 with 8 pins)
+   standard cells with scan flops      1.157 mm2                   1.089 mm2
+   core area at 53%                    4.79 mm2                    4.66 mm2
+   die                                 2,822.88 x 1,765.26 um      2,785.44 x 1,742.58 um
+                                       (1.599:1)                   (1.598:1)
+   farthest tied pin after placement   95.5 um, not bounded        95.0 um
+   ==================================  ==========================  ==========================
+
+With a tie cell for each pin, the repairs after global placement merged
+neighbours up to the fanout bound, with no bound on distance and 2,177 tie
+cells left with one pin, which gave 3,320 tie cells in the layout of run R08.
 
 Placement
 ---------

@@ -9,6 +9,38 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# shared tie cells, each taking a run of the tied pins in name order, so that it holds bits of one register until
+# placement regroups the pins by location
+source flow/ties.tcl
+set synthesized {}
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_names [[$inst getMaster] getName]]} {
+    lappend synthesized $inst
+  }
+}
+foreach inst $synthesized {
+  set master [$inst getMaster]
+  set output [$inst getFirstOutput]
+  set pin [[$output getMTerm] getName]
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    error "floorplan: [$inst getName] drives a port"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set loads [lmap load [lsort -dictionary -index 0 $loads] { lindex $load 1 }]
+  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    add_tie $master $pin [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+  }
+}
+
 # areas from the netlist, flops counted as their scan twins, also by unit
 set cell_area 0.0
 set macro_area 0.0
@@ -26,17 +58,6 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-
-  # each tied pin gets a tie cell of its own below, so count one a load
-  if {[string match sg13g2_tie* [$master getName]]} {
-    set loads 0
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set area [expr {$area * max($loads, 1)}]
-  }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
     dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
@@ -88,6 +109,7 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set report [open $build/reports/floorplan.txt w]
 foreach {label value} [list \
     "flops (counted as scan flops)" $flop_count \
+    "tie cells" $tie_count \
     "standard-cell area um2" [format %.0f $cell_area] \
     "macro area um2" [format %.0f $macro_area] \
     "core target um2" [format %.0f $core_target] \
@@ -239,9 +261,5 @@ set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" [e
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" [expr {$north_low + $clearance}] [expr {$north_high - $clearance}]]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" [expr {$south_low + $clearance}] [expr {$south_high - $clearance}]]
 place_pins -hor_layers Metal3 -ver_layers Metal2
-
-# one tie cell for each tied pin, so that no tie net spans the die
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 
 save_stage 1_floorplan
