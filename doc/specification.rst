@@ -178,10 +178,28 @@ labels pending in the loader are rewritten to a, so held and pending labels
 stay roots. When no union is left, the resolver writes the run's root entry
 with the live bit and the current tag, issues the run's accumulation, appends
 the run to C and writes it to the run list. A run with no union takes one
-cycle, and a run with k unions takes k + 2 cycles. Operations pass to the
-accumulator through a two-entry queue, so the resolver runs at the
-accumulator's pace. At a row end and at a frame start the resolver waits
-until the loader has filled N.
+cycle, and a run with k unions takes k + 2 cycles. At a row end and at a
+frame start the resolver waits until the loader has filled N.
+
+Each union issues a fold of b into a. Accumulations and the frame end pass
+to the accumulator through a two-entry operation queue, and folds through a
+fold queue of FOLD_QUEUE_DEPTH (20) label pairs of 18 bits. The accumulator
+is offered the head of the operation queue whenever that queue holds an
+entry. The head of the fold queue is offered only while the operation queue
+is empty and no run waits in the resolver, because a fold started just
+before an accumulation holds it back for three cycles. A full fold queue is
+offered even while runs wait, so a union never waits for an accumulation
+that waits for it. A union waits only while the fold queue is full, and the
+folds of a row drain in the cycles that the accumulations leave free (see
+`Throughput`_).
+
+An operation leaves its queue in the cycle after the accumulator takes it,
+and in that cycle it is still offered but not valid, so the accumulator
+loads its compute stage straight from the queue. Queued accumulations carry
+no frame number or span. Those of the frame being resolved are offered
+with the frame's configuration, and those ahead of a queued frame end with
+the frame number and span kept with that frame end, since the next frame's
+configuration can already be in place.
 
 A run that needs a new label while the pool is empty is dropped. It is not
 held, listed or accumulated, and is counted as a pool drop. A run beyond the
@@ -190,8 +208,10 @@ as a list drop.
 
 After its last parent write of a frame, and before any parent write of the
 next, the resolver presents the frame end with the frame's configuration and
-counts to the flush. It waits there while the flush of the previous frame is
-still running.
+counts to the flush. It presents the frame end, and pushes it into the
+operation queue, only when the fold queue is empty, so every fold of the
+frame has been offered to the accumulator before the frame end. It waits
+there while the flush of the previous frame is still running.
 
 .. table:: Resolver state
 
@@ -207,6 +227,13 @@ still running.
    pool drops           16                   saturating
    runs labeled         16                   saturating
    frame information    16 + 42              number and configuration of the frame
+   operation queue      2 x 100              accumulations and the frame end, with run
+   frame end kept       16 + 6, 2            frame number and span of the queued frame
+                                             end, and the number of frame ends queued
+   fold queue           20 x 18              labels a and b of each queued fold
+   fold pointers        5, 5, 5              write, read and count
+   taken operation      1, 1                 taken in the previous cycle, from the fold
+                                             queue
    ===================  ===================  ================================================
 
 Label pool
@@ -340,16 +367,19 @@ Moment accumulator
 ------------------
 
 The accumulator holds a 256-bit record per label, word k in u_moment\ *k* at
-the label's address. It applies accumulations and folds in the order the
-resolver issued them. An accumulation reads the record at edge n, registers it at
-n + 1, registers the result at n + 2 and writes it at n + 3, so one
-accumulation starts every two cycles. The result register always holds the
-newest write, and a read of its label takes the record from it instead of the
-macro data. A fold reads record b and then record a, merges them, adds the
-frame rebase one cycle later and writes the result, so the next operation
-starts four or five cycles after a fold. The arithmetic, including the span
-cut that sends a record out as a truncated piece, is given under `Moment
-arithmetic`_.
+the label's address. It applies operations in the order that the resolver
+offers them, which is the issue order except that an accumulation can
+overtake folds still waiting in the fold queue. An accumulation reads the
+record at edge n, registers it at n + 1, registers the result at n + 2 and
+writes it at n + 3, so one accumulation starts every two cycles. The result
+register always holds the newest write, and a read of its label takes the
+record from it instead of the macro data. A fold reads record b and, in the
+next cycle, record a, merges them, adds the frame rebase one cycle later and
+writes the result. The next operation starts three cycles after a fold. A
+fold starts four cycles after an accumulation, and never in the cycle before
+a write, which would take the cycle of its second read. The arithmetic,
+including the span cut that sends a record out as a truncated piece, is
+given under `Moment arithmetic`_.
 
 Each operation reserves, when it starts, a place for each truncated piece it
 can cut (one for an accumulation, two for a fold) in a two-place piece
@@ -359,12 +389,55 @@ written and all pieces have been taken by the flush, and then reports that
 the frame is complete with the number of pieces cut since the previous
 marker. The emitter's reads take the macro cycles that no operation needs.
 
+The overtaking leaves every record and every truncated piece as the issue
+order makes it, for these reasons.
+
+* A fold is offered only while the operation queue is empty. An
+  accumulation is in that queue from the cycle after its issue, and a fold
+  issued later is in the fold queue no earlier, so a fold starts after every
+  accumulation issued before it, and after every earlier fold, since folds
+  keep their order.
+* An accumulation that overtakes the fold of b into a goes to a or to an
+  unrelated label, never to b, because the union rewrote every held and
+  pending b to a.
+* All operations between two frame end markers belong to one frame g and
+  use one longest span L. Whether a record is cut depends only on its first
+  frame, g and L, and an accumulation of frame g either keeps the first frame
+  or starts a new record at g. A record that the fold would cut in issue
+  order is therefore cut by the overtaking accumulation instead, as the same
+  piece, and the fold's result has the same count, sums, box, first frame
+  and span. Only the sums of a saturated record can differ, and those are not
+  valid for a centroid.
+* The union's parent write is made in the union's cycle as before, so the
+  closed-root maps and the finds are unchanged. Only the moment records are
+  written later.
+
+A piece cut by an accumulation can therefore reach the port ahead of a piece
+of an earlier fold of the same frame, which the record order allows. The
+frame end enters the operation queue only when the fold queue is empty, and
+the accumulator completes it only when every earlier operation is written, so
+the emitter never reads a record with a fold outstanding and the trailer
+counts every piece of the frame.
+
+The label b of a queued fold is a live non-root with the link tag of frame
+g. The sweep after frame g - 1 does not free it, and the flush of frame g,
+whose sweep frees it at a series end, starts only when the fold queue is
+empty. A new owner of b writes its record only with an accumulation issued
+after the frame end, which the accumulator starts after the fold is written.
+So b is neither freed nor reused while its fold waits, also when the pool
+runs low and runs are dropped. A core reset empties both queues with the
+rest of the core state, and open spots are lost as before. A pix reset in
+the middle of a burst ends the frame through the normal frame end, which
+waits for the fold queue, so the folds are written before the flush closes
+the spots.
+
 .. table:: Accumulator state
 
    ====================  =========  ================================================
    state                 width      content
    ====================  =========  ================================================
-   operation stages      acc_op_t   operation in the read and compute stages
+   compute stage         122        operation in the compute stage, loaded from
+                                    the resolver's queue
    read register         256        record captured next to the macros
    result register       256 + 9    newest result and its label
    record b              256        first record of a fold, or second piece
@@ -388,8 +461,10 @@ current bit (any other write clears it). At the end of frame f the flush takes
 so emit holds exactly the roots that frame f did not touch, or every open root
 at a series end.
 
-From that trigger two tasks run side by side. The emitter waits until the
-accumulator reports frame f complete, then takes the labels of emit in
+The flush starts when the resolver presents the frame end, which waits for
+an empty fold queue, so no fold of frame f is left waiting when the maps are
+taken. From that trigger two tasks run side by side. The emitter waits until
+the accumulator reports frame f complete, then takes the labels of emit in
 ascending order, 32 at a time, and reads each record. It frees the root as
 soon as the read is granted, since the read reaches the macros long before a
 new owner of the label could write it. A record whose pixel count reaches the
@@ -748,18 +823,79 @@ unions (one a cycle), loader stalls and the single-port macros'
 read-modify-write.
 
 The accumulator starts one accumulation every two cycles and one fold every
-four. With RUNS_PER_ROW = 24 runs in a row, accumulations take 48 of the
-row's 117.76 cycles, which leaves about 59% of the moment macro cycles for
-folds and the emitter's reads.
+three, and a fold four cycles after an accumulation. With RUNS_PER_ROW = 24
+runs in a row, accumulations take 48 of the row's 117.76 cycles, which leaves
+about 59% of the moment macro cycles for folds and the emitter's reads.
 
-Rows that unite many spots at once can outrun the accumulator. A bar that
-unites 24 separate runs in one row issues 23 folds, about 92 issue cycles
-beside the row's own accumulations, and the resolver then waits on the
-accumulator's queue. The overflow run of the testbench shows 95 link stall
-cycles in such rows (a 24-run bar, and bands of two-label U shapes). The
-workload run, with about 200 spots a frame, shows none. The link is free of
-backpressure for pictures whose unions per row stay within the cycles that a
-row leaves free, and this limit stands as an open item.
+Folds come in bursts. A bar that unites k separate runs of the row above
+issues k - 1 folds in k - 1 cycles, 21 at k = 22, which take the accumulator
+about 65 cycles. The fold queue holds them, so the resolver goes on with the
+next runs, their accumulations overtake the queued folds, and the folds
+drain in the cycles that accumulations leave free. The average demand
+is bounded, since every fold retires a root that a run allocated.
+
+The densest pattern is a pair of rows repeated: a row of k separate runs
+that each take a new label, then a bar that unites them. The accumulator's
+share of a pair is as follows.
+
+.. table:: Accumulator cycles for a pair of rows
+
+   ==============================  ==========  ============  ==============
+   work                            count       cycles each   k = 22
+   ==============================  ==========  ============  ==============
+   accumulations                   k + 1       2             46
+   folds                           k - 1       3, 5 for the  65
+                                               first
+   total                                                     111 of 235.52
+   ==============================  ==========  ============  ==============
+
+The total, 5k + 1 cycles, fits two row times up to k = 46. The emitter's
+reads of the previous flush take only cycles that no operation needs, one a
+record, and keep up with the spot port at 64 reads a pair. A pair uses
+5k - 1 macro cycles and leaves 236.5 - 5k free, 126 at k = 22, so the flush
+bound holds beside the pattern.
+
+The burst sets the bound. When a bar ends at the end of its row and the next
+row's runs start at its first column, the bar's unions hold the resolver for
+k + 1 cycles while those runs arrive. A row of k runs p columns apart
+arrives in k p / 4 beats, which is 0.46 k p core cycles, and needs 2k
+cycles of accumulation. The link sees no backpressure while
+
+   (k + 1) + 2k - 0.46 k p <= 29,
+
+the cycles that the 16-beat input FIFO absorbs. The queues between the
+extractor and the accumulator hold a few items more, which is margin. The
+next row's runs keep the bar's folds waiting, so the fold queue must hold
+them all but the one that starts first, k - 1 <= FOLD_QUEUE_DEPTH + 1. Runs
+four columns apart meet both conditions up to k = 22 (26.5 cycles), and
+one-pixel runs two columns apart up to k = 13 (28.0 cycles).
+
+The label pool limits how often the pattern repeats. A pair takes k new
+labels, and a label linked in frame g stays live until the sweep after frame
+g + 1, so a frame that follows an empty frame holds at most 23 pairs at
+k = 22 (506 labels). A bar over more than 22 runs, and a run that unites the
+roots of 24 runs above and of 24 runs of the previous frame (47 folds),
+issue more folds than the queue holds, and pictures of that kind are outside
+the bound.
+
+The testbench checks the bound with no link stall cycle allowed, on a frame
+that follows an empty frame and is followed by one. Rows 100 to 145 hold 23
+pairs of one-pixel runs four columns apart and their bars, and the pairs
+alternate between the ends of the row.
+
+.. table:: Pattern at the bound, pair j = 0 to 22
+
+   ==========  ==================================  ======================
+   pair        runs in row 100 + 2j                bar in row 101 + 2j
+   ==========  ==================================  ======================
+   j even      22 pixels at columns 171, 175, ...  columns 171 to 255
+               255
+   j odd       22 pixels at columns 0, 4, ... 84   columns 0 to 84
+   ==========  ==================================  ======================
+
+Each pair becomes one spot of 107 pixels, and the flush after the following
+frame sends all 23. The workload run, with about 200 spots a frame, shows no
+link stall either.
 
 The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
 It reads one run and makes one parent read a cycle, so a row of m runs whose
@@ -791,6 +927,14 @@ port: 250 records and the trailer are 1,004 words, and at one word per 8 ns
 tx cycle they take 8.03 us, or 924 core cycles. That leaves about 176 cycles
 for the last row of the frame to drain through the accumulator, the first
 record read and the crossings into and out of the core.
+
+The frame end waits for the fold queue. At most a full queue of 20 folds at
+three cycles and the two accumulations ahead of the frame end are left when
+the header arrives, which with the last write is about 70 cycles. The first
+record read and the crossings take about 42 cycles (the workload run's
+longest flush is 911 cycles for 235 records and a trailer, against 869
+cycles of words at the port), so the bound holds with 250 records and a full
+fold queue at about 1,036 cycles.
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk, four reads and a crossing back, about 92 ns. Four

@@ -266,6 +266,7 @@ class SpotModel:
         self.previous_list = None
         self.pieces_since_marker = 0
         self.pending_frees = 0
+        self.fold_cut = False
 
     # stream input
 
@@ -462,7 +463,8 @@ class SpotModel:
             self.records[label] = Record.from_run(y, xs, xe, n, s, sx, frame.number)
             return
         if age(frame.number, record.first) >= frame.span:
-            self.piece_group += 1
+            if not self.fold_cut:
+                self.piece_group += 1
             self.piece(record, self.piece_group)
             self.records[label] = Record.from_run(y, xs, xe, n, s, sx, frame.number)
             return
@@ -471,12 +473,17 @@ class SpotModel:
     def fold(self, keep, gone, frame):
         a = self.records[keep]
         b = self.records[gone]
-        self.piece_group += 1
+        # Later accumulations of the frame can overtake a queued fold, so once a fold cuts a piece every later piece
+        # of the frame joins its group.
+        if not self.fold_cut:
+            self.piece_group += 1
         if not a.empty() and age(frame.number, a.first) >= frame.span:
             self.piece(a, self.piece_group)
+            self.fold_cut = True
             a = Record()
         if not b.empty() and age(frame.number, b.first) >= frame.span:
             self.piece(b, self.piece_group)
+            self.fold_cut = True
             b = Record()
         if b.empty():
             result = a
@@ -511,6 +518,7 @@ class SpotModel:
         trailer = self.trailer(frame, done_kind, len(spots))
         self.hunt = 0
         self.pieces_since_marker = 0
+        self.fold_cut = False
         self.previous_list = None if series_end else frame.list_rows
         if self.pending is frame:
             self.pending = None

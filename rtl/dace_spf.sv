@@ -352,6 +352,7 @@ module dace_spf
   moment_accumulator u_accumulator (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .op_valid(op_valid),
     .op_item(op_item),
     .op_ready(op_ready),

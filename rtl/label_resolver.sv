@@ -57,12 +57,26 @@ module label_resolver
   localparam int PAYLOAD_W = $bits(run_t);
   localparam int ITEM_W = PAYLOAD_W + 2;
   localparam int COUNT_W = $clog2(RUNS_PER_ROW + 1);
+  localparam int FOLD_PTR_W = $clog2(FOLD_QUEUE_DEPTH);
+  localparam int FOLD_COUNT_W = $clog2(FOLD_QUEUE_DEPTH + 1);
 
   typedef enum logic [1:0] {
     STEP_START,
     STEP_UNION,
     STEP_FINAL
   } step_t;
+
+  typedef struct packed {
+    logic marker;
+    label_t label;
+    logic fresh;
+    run_t run;
+  } queued_op_t;
+
+  typedef struct packed {
+    label_t keep;
+    label_t gone;
+  } fold_pair_t;
 
   function automatic logic [PAIR-1:0] lowest_one(input logic [PAIR-1:0] bits);
     logic [PAIR-1:0] below;
@@ -186,14 +200,34 @@ module label_resolver
   logic [15:0] runs_labeled;
 
   // accumulator queue
-  acc_op_t [1:0] op_entry;
+  queued_op_t [1:0] op_entry;
+  queued_op_t op_head;
   logic op_write;
   logic op_read;
   logic [1:0] op_count;
   logic op_space;
   logic op_push;
   logic op_pop;
-  acc_op_t op_next;
+  queued_op_t op_next;
+
+  // fold queue
+  fold_pair_t [FOLD_QUEUE_DEPTH-1:0] fold_entry;
+  fold_pair_t fold_head;
+  logic [FOLD_PTR_W-1:0] fold_write;
+  logic [FOLD_PTR_W-1:0] fold_read;
+  logic [FOLD_COUNT_W-1:0] fold_count;
+  logic fold_space;
+  logic fold_empty;
+  logic fold_pop;
+  logic fold_hold;
+  logic offer_take;
+  logic taken;
+  logic taken_fold;
+  logic [1:0] markers_queued;
+  logic op_pop_marker;
+  logic marker_clk;
+  logic [15:0] marker_frame;
+  logic [5:0] marker_span;
 
   logic pw_union;
 
@@ -206,6 +240,7 @@ module label_resolver
   logic c_range_clk;
   logic write_clk;
   logic [1:0] op_clk;
+  logic [FOLD_QUEUE_DEPTH-1:0] fold_clk;
   logic load_f;
 
   // input queue
@@ -342,7 +377,7 @@ module label_resolver
   assign start_drop = start_cycle && !b_any && !alloc_valid;
   assign start_union = start_cycle && need_union;
   assign start_final = start_cycle && !start_drop && !need_union && op_space;
-  assign union_fire = is_run && step == STEP_UNION && op_space;
+  assign union_fire = is_run && step == STEP_UNION && fold_space;
   assign final_fire = is_run && step == STEP_FINAL && op_space;
   assign write_final = start_final || final_fire;
   assign final_label = start_final ? start_label : current_label;
@@ -386,7 +421,7 @@ module label_resolver
   assign list_ok = !b_config.series_start && prev_complete;
   assign row_end_go = b_valid && b_kind == RS_ROW_END && (row_index >= 9'd255 || n_ready);
   assign frame_start_go = b_valid && b_kind == RS_FRAME_START && (!list_ok || n_ready);
-  assign fd_push = b_valid && b_kind == RS_FRAME_DONE && !fd_sent && op_space;
+  assign fd_push = b_valid && b_kind == RS_FRAME_DONE && !fd_sent && op_space && fold_empty;
   assign frame_done_go = b_valid && b_kind == RS_FRAME_DONE && fd_sent && fd_ready;
   assign frame_complete = b_done_info.done_kind == DONE_NEXT && row_index == 9'd256;
   assign b_done = run_done || row_end_go || frame_start_go || frame_done_go;
@@ -633,28 +668,20 @@ module label_resolver
   assign fd_info.runs_labeled = runs_labeled;
 
   // accumulator queue
+  // Folds wait in a queue of their own and are offered only while this queue is empty, so an accumulation can
+  // overtake queued folds but a fold never overtakes an earlier accumulation. The frame end enters only behind the
+  // last fold.
   assign op_space = op_count != 2'd2;
-  assign op_push = union_fire || write_final || fd_push;
-  assign op_valid = op_count != 2'd0;
-  assign op_item = op_entry[op_read];
-  assign op_pop = op_valid && op_ready;
+  assign op_push = write_final || fd_push;
+  assign op_head = op_entry[op_read];
+  assign op_pop = taken && !taken_fold;
 
   always_comb begin
     op_next = '0;
-    op_next.frame = frame_config.frame;
-    op_next.span = frame_config.span;
-    if (fd_push) begin
-      op_next.kind = OP_FRAME_DONE;
-    end else if (union_fire) begin
-      op_next.kind = OP_FOLD;
-      op_next.label = keep_label;
-      op_next.from_label = gone_label;
-    end else begin
-      op_next.kind = OP_ACC;
-      op_next.label = final_label;
-      op_next.fresh = start_final && !b_any;
-      op_next.run = b_run;
-    end
+    op_next.marker = fd_push;
+    op_next.label = final_label;
+    op_next.fresh = start_final && !b_any;
+    op_next.run = b_run;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -685,13 +712,119 @@ module label_resolver
       .gated_clk(op_clk[k])
     );
 
-    acc_op_t entry_q;
+    queued_op_t entry_q;
 
     always_ff @(posedge op_clk[k]) begin
       entry_q <= op_next;
     end
 
     assign op_entry[k] = entry_q;
+  end
+
+  // fold queue
+  assign fold_space = fold_count != FOLD_COUNT_W'(FOLD_QUEUE_DEPTH);
+  assign fold_empty = fold_count == '0;
+  assign fold_head = fold_entry[fold_read];
+  // A fold issued just before an accumulation delays it by four cycles, so folds also wait while a run is about to
+  // be resolved, unless their queue is full.
+  assign fold_hold = (is_run || (head_valid && head_kind == RS_RUN)) && fold_space;
+  assign fold_pop = taken && taken_fold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_write <= '0;
+      fold_read <= '0;
+      fold_count <= '0;
+    end else begin
+      if (union_fire) begin
+        fold_write <= fold_write == FOLD_PTR_W'(FOLD_QUEUE_DEPTH - 1) ? '0 : fold_write + 1'b1;
+      end
+      if (fold_pop) begin
+        fold_read <= fold_read == FOLD_PTR_W'(FOLD_QUEUE_DEPTH - 1) ? '0 : fold_read + 1'b1;
+      end
+      if (union_fire && !fold_pop) begin
+        fold_count <= fold_count + 1'b1;
+      end else if (fold_pop && !union_fire) begin
+        fold_count <= fold_count - 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < FOLD_QUEUE_DEPTH; k++) begin : g_fold
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(union_fire && fold_write == FOLD_PTR_W'(k)),
+      .test_enable(test_enable),
+      .gated_clk(fold_clk[k])
+    );
+
+    fold_pair_t entry_q;
+
+    always_ff @(posedge fold_clk[k]) begin
+      entry_q <= '{keep: keep_label, gone: gone_label};
+    end
+
+    assign fold_entry[k] = entry_q;
+  end
+
+  // offer to the accumulator
+  // A taken operation leaves its queue a cycle after the handshake and is offered, not valid, in that cycle, since
+  // the accumulator loads its compute stage from it then.
+  assign op_valid = !taken && (op_count != 2'd0 || (!fold_empty && !fold_hold));
+  assign offer_take = op_valid && op_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      taken_fold <= 1'b0;
+    end else begin
+      taken <= offer_take;
+      if (offer_take) begin
+        taken_fold <= op_count == 2'd0;
+      end
+    end
+  end
+
+  // Operations ahead of a queued frame end belong to that frame, and the next frame's configuration may already
+  // be in place, so they take the frame number and span kept with the frame end.
+  assign op_pop_marker = op_pop && op_head.marker;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      markers_queued <= 2'd0;
+    end else if (fd_push && !op_pop_marker) begin
+      markers_queued <= markers_queued + 2'd1;
+    end else if (op_pop_marker && !fd_push) begin
+      markers_queued <= markers_queued - 2'd1;
+    end
+  end
+
+  clock_gate u_marker_gate (
+    .clk(clk),
+    .enable(fd_push),
+    .test_enable(test_enable),
+    .gated_clk(marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    marker_frame <= frame_config.frame;
+    marker_span <= frame_config.span;
+  end
+
+  always_comb begin
+    op_item = '0;
+    op_item.frame = markers_queued != 2'd0 ? marker_frame : frame_config.frame;
+    op_item.span = markers_queued != 2'd0 ? marker_span : frame_config.span;
+    if (taken ? !taken_fold : op_count != 2'd0) begin
+      op_item.kind = op_head.marker ? OP_FRAME_DONE : OP_ACC;
+      op_item.label = op_head.label;
+      op_item.fresh = op_head.fresh;
+      op_item.run = op_head.run;
+    end else begin
+      op_item.kind = OP_FOLD;
+      op_item.label = fold_head.keep;
+      op_item.from_label = fold_head.gone;
+    end
   end
 
 endmodule

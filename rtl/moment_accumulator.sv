@@ -3,6 +3,7 @@ module moment_accumulator
 (
   input logic clk,
   input logic rst_n,
+  input logic test_enable,
   input logic op_valid,
   input acc_op_t op_item,
   output logic op_ready,
@@ -20,6 +21,44 @@ module moment_accumulator
 
   localparam logic [19:0] COUNT_MAX = '1;
 
+  // A record without its pad bits, for the registers that hold one, so that no register holds a constant.
+  typedef struct packed {
+    logic [7:0] ymax;
+    logic [7:0] ymin;
+    logic [41:0] sum_frame;
+    logic [7:0] xmax;
+    logic [7:0] xmin;
+    logic [43:0] sum_y;
+    logic [15:0] first_frame;
+    logic [43:0] sum_x;
+    logic [5:0] span;
+    logic [35:0] sum;
+    logic saturated;
+    logic [19:0] count;
+  } record_bits_t;
+
+  function automatic record_bits_t strip(input moment_record_t record);
+    strip = '{ymax: record.ymax, ymin: record.ymin, sum_frame: record.sum_frame, xmax: record.xmax,
+              xmin: record.xmin, sum_y: record.sum_y, first_frame: record.first_frame, sum_x: record.sum_x,
+              span: record.span, sum: record.sum, saturated: record.saturated, count: record.count};
+  endfunction
+
+  function automatic moment_record_t pad(input record_bits_t bits);
+    pad = '0;
+    pad.ymax = bits.ymax;
+    pad.ymin = bits.ymin;
+    pad.sum_frame = bits.sum_frame;
+    pad.xmax = bits.xmax;
+    pad.xmin = bits.xmin;
+    pad.sum_y = bits.sum_y;
+    pad.first_frame = bits.first_frame;
+    pad.sum_x = bits.sum_x;
+    pad.span = bits.span;
+    pad.sum = bits.sum;
+    pad.saturated = bits.saturated;
+    pad.count = bits.count;
+  endfunction
+
   // op kinds
   logic offer_acc;
   logic offer_fold;
@@ -30,13 +69,6 @@ module moment_accumulator
   assign offer_marker = !offer_acc && !offer_fold;
 
   // op registers
-  logic read_fold;
-  label_t read_label;
-  logic read_fresh;
-  run_t read_run;
-  logic [15:0] read_frame;
-  logic [5:0] read_span;
-
   label_t stage_label;
   logic stage_fold;
   logic stage_fresh;
@@ -50,7 +82,6 @@ module moment_accumulator
   logic reading;
   logic acc_compute;
   logic fold_first;
-  logic fold_wait;
   logic fold_merge;
   logic fold_rebase;
 
@@ -70,6 +101,9 @@ module moment_accumulator
   logic mem_emitter;
   label_t mem_addr;
   logic [3:0][63:0] mem_rdata;
+  record_bits_t write_bits;
+  record_bits_t write_main;
+  logic [41:0] write_sum_frame;
   moment_record_t write_q;
   label_t write_addr;
 
@@ -82,11 +116,15 @@ module moment_accumulator
   logic marker_done;
   logic emitter_grant;
 
+  // A fold reads record a in the cycle after record b, so it must not start in the cycle before a write.
   always_comb begin
     if (last_was_fold) begin
-      spacing_ok = since_issue >= 3'd4 && (offer_acc || since_issue >= 3'd5);
+      spacing_ok = since_issue >= 3'd3;
     end else begin
       spacing_ok = since_issue >= 3'd2;
+    end
+    if (offer_fold && (fold_merge || (reading && !stage_fold))) begin
+      spacing_ok = 1'b0;
     end
   end
 
@@ -96,7 +134,7 @@ module moment_accumulator
   assign issue_possible = spacing_ok && credit_ok && !write_load && !second_load;
   assign issue = op_valid && !offer_marker && issue_possible;
 
-  assign pipe_empty = !(issued || reading || acc_compute || fold_first || fold_wait || fold_merge || fold_rebase || (mem_en && mem_we));
+  assign pipe_empty = !(issued || reading || acc_compute || fold_first || fold_merge || fold_rebase || (mem_en && mem_we));
   assign marker_done = op_valid && offer_marker && pipe_empty && piece_credits_used == 2'd0;
   assign op_ready = offer_marker ? pipe_empty && piece_credits_used == 2'd0 : issue_possible;
 
@@ -121,7 +159,6 @@ module moment_accumulator
       reading <= 1'b0;
       acc_compute <= 1'b0;
       fold_first <= 1'b0;
-      fold_wait <= 1'b0;
       fold_merge <= 1'b0;
       fold_rebase <= 1'b0;
     end else begin
@@ -129,32 +166,30 @@ module moment_accumulator
       reading <= issued;
       acc_compute <= reading && !stage_fold;
       fold_first <= reading && stage_fold;
-      fold_wait <= fold_first;
-      fold_merge <= fold_wait;
+      fold_merge <= fold_first;
       fold_rebase <= fold_merge;
     end
   end
 
-  // read stage, sampled every cycle and used only after an issue
-  always_ff @(posedge clk) begin
-    read_fold <= offer_fold;
-    read_label <= op_item.label;
-    read_fresh <= op_item.fresh;
-    read_run <= op_item.run;
-    read_frame <= op_item.frame;
-    read_span <= op_item.span;
-  end
-
   // compute stage
-  always_ff @(posedge clk) begin
-    if (issued) begin
-      stage_label <= read_label;
-      stage_fold <= read_fold;
-      stage_fresh <= read_fresh;
-      stage_run <= read_run;
-      stage_frame <= read_frame;
-      stage_span <= read_span;
-    end
+  // The resolver keeps offering a taken operation, not valid, in the cycle after the handshake, so the stage loads
+  // it from the resolver's queue then.
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(issued),
+    .test_enable(test_enable),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_label <= op_item.label;
+    stage_fold <= offer_fold;
+    stage_fresh <= op_item.fresh;
+    stage_run <= op_item.run;
+    stage_frame <= op_item.frame;
+    stage_span <= op_item.span;
   end
 
   // run product
@@ -162,8 +197,8 @@ module moment_accumulator
     stage_sum_y <= stage_run.s * stage_run.y;
   end
 
-  // macro access, record b of a fold first
-  assign second_load = reading && stage_fold;
+  // macro access, record b of a fold first and record a in the next cycle, from the operation still offered
+  assign second_load = issued && offer_fold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +213,7 @@ module moment_accumulator
       if (write_load) begin
         mem_addr <= acc_compute ? stage_label : write_addr;
       end else if (second_load) begin
-        mem_addr <= stage_label;
+        mem_addr <= op_item.label;
       end else if (issue) begin
         mem_addr <= offer_acc ? op_item.label : op_item.from_label;
       end else begin
@@ -224,11 +259,14 @@ module moment_accumulator
   );
 
   // capture next to the macros
+  record_bits_t read_bits;
   moment_record_t read_q;
 
   always_ff @(posedge clk) begin
-    read_q <= {mem_rdata[3], mem_rdata[2], mem_rdata[1], mem_rdata[0]};
+    read_bits <= strip({mem_rdata[3], mem_rdata[2], mem_rdata[1], mem_rdata[0]});
   end
+
+  assign read_q = pad(read_bits);
 
   // The write register always holds the newest write, so a read of its
   // address takes it instead of the macro data, whether or not the write
@@ -267,17 +305,12 @@ module moment_accumulator
     end
   end
 
-  always_comb begin
-    record_in = forward_hit ? write_q : read_q;
-    record_in.pad0 = 1'b0;
-    record_in.pad1 = '0;
-    record_in.pad2 = '0;
-    record_in.pad3 = '0;
-  end
+  assign record_in = forward_hit ? write_q : read_q;
 
   assign em_rd_data = record_in;
 
   // fold record b, also the second piece place
+  record_bits_t hold_b_bits;
   moment_record_t hold_b;
   logic [5:0] hold_b_age;
   logic hold_b_empty;
@@ -392,22 +425,55 @@ module moment_accumulator
   end
 
   // rebase operands
-  always_ff @(posedge clk) begin
-    if (fold_merge) begin
-      young_sum <= x_older ? merge_y.sum : record_in.sum;
-      rebase_delta <= (x_empty || y_empty || saturate) ? 6'd0 : age_delta;
-    end
+  logic rebase_clk;
+
+  clock_gate u_rebase_gate (
+    .clk(clk),
+    .enable(fold_merge),
+    .test_enable(test_enable),
+    .gated_clk(rebase_clk)
+  );
+
+  always_ff @(posedge rebase_clk) begin
+    young_sum <= x_older ? merge_y.sum : record_in.sum;
+    rebase_delta <= (x_empty || y_empty || saturate) ? 6'd0 : age_delta;
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_load) begin
-      write_q <= merge_result;
-    end else if (fold_rebase) begin
-      write_q.sum_frame <= frame_sum;
-    end
+  // result register, with the frame sum written again by the rebase
+  logic write_clk;
+  logic write_sum_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  clock_gate u_write_sum_gate (
+    .clk(clk),
+    .enable(merge_load || fold_rebase),
+    .test_enable(test_enable),
+    .gated_clk(write_sum_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_main <= strip(merge_result);
   end
+
+  always_ff @(posedge write_sum_clk) begin
+    write_sum_frame <= merge_load ? merge_result.sum_frame : frame_sum;
+  end
+
+  always_comb begin
+    write_bits = write_main;
+    write_bits.sum_frame = write_sum_frame;
+  end
+
+  assign write_q = pad(write_bits);
 
   // truncated pieces, a before b
+  record_bits_t piece_bits;
   moment_record_t piece;
   logic piece_full;
   logic hold_b_piece;
@@ -423,19 +489,47 @@ module moment_accumulator
   assign take_piece = (acc_piece && !piece_full) || (fold_merge && x_trunc);
   assign take_hold_b = fold_first || (acc_piece && piece_full);
 
-  always_ff @(posedge clk) begin
-    if (take_hold_b) begin
-      hold_b <= record_in;
-    end
-    if (fold_first) begin
-      hold_b_age <= x_age[5:0];
-      hold_b_trunc <= record_in.count != '0 && x_age >= {10'd0, stage_span};
-      hold_b_empty <= record_in.count == '0 || x_age >= {10'd0, stage_span};
-    end
-    if (take_piece) begin
-      piece <= record_in;
-    end
+  logic hold_b_clk;
+  logic fold_first_clk;
+  logic piece_clk;
+
+  clock_gate u_hold_b_gate (
+    .clk(clk),
+    .enable(take_hold_b),
+    .test_enable(test_enable),
+    .gated_clk(hold_b_clk)
+  );
+
+  clock_gate u_fold_first_gate (
+    .clk(clk),
+    .enable(fold_first),
+    .test_enable(test_enable),
+    .gated_clk(fold_first_clk)
+  );
+
+  clock_gate u_piece_gate (
+    .clk(clk),
+    .enable(take_piece),
+    .test_enable(test_enable),
+    .gated_clk(piece_clk)
+  );
+
+  always_ff @(posedge hold_b_clk) begin
+    hold_b_bits <= strip(record_in);
   end
+
+  always_ff @(posedge fold_first_clk) begin
+    hold_b_age <= x_age[5:0];
+    hold_b_trunc <= record_in.count != '0 && x_age >= {10'd0, stage_span};
+    hold_b_empty <= record_in.count == '0 || x_age >= {10'd0, stage_span};
+  end
+
+  always_ff @(posedge piece_clk) begin
+    piece_bits <= strip(record_in);
+  end
+
+  assign hold_b = pad(hold_b_bits);
+  assign piece = pad(piece_bits);
 
   assign tr_valid = piece_full || hold_b_piece;
   assign tr_record = (piece_full && (piece_first || !hold_b_piece)) ? piece : hold_b;
