@@ -211,7 +211,8 @@ include flow/backend.mk
 
 # the whole sign-off from the committed files: the command's run, then the project's own checks
 OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
-  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails
+  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails saturation-fold-run \
+  saturation-fold-run-fails
 
 # $(call run_steps,LABEL,TARGETS): every target in turn, then one closing line of passes and failures
 define run_steps

@@ -76,9 +76,11 @@
       "+test=workload",
       "+test=labels",
       "+test=overflow",
+      "+test=dense",
       "+test=config",
       "+test=series +seed=3",
       "+test=resets",
+      "+test=phases",
       "+test=scan"
     ]
   },

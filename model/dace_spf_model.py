@@ -362,9 +362,11 @@ class SpotModel:
             self.state = 'header'
             self.frame = None
             self.frame_done(frame, self.constants['DONE_ABORTED'], timed=False)
-        elif self.state == 'config':
-            raise ModelError('mark where a configuration beat is due')
-        elif self.pending is not None:
+            return
+        if self.state == 'config':
+            # the payload was lost with the input FIFO, so the packet is dropped and the marked beat read as a header
+            self.state = 'header'
+        if self.pending is not None:
             self.frame_done(self.pending, self.constants['DONE_SERIES_END'], timed=False)
 
     def check_cut(self, frame):

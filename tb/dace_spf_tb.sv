@@ -52,8 +52,8 @@ module dace_spf_tb;
   );
 
   // pix_clk rises at 16n+8 ns and tx_clk at 8n ns, so every pix edge is also a tx edge. Resets move
-  // only 2 ns after a pix edge, and both sides sample at their falling edge, so a sample always shows
-  // the reset state of the next rising edge.
+  // 2 ns after a pix edge, and both sides sample at their falling edge, so a sample shows the reset
+  // state of the next rising edge. Only the phase scenes assert a reset elsewhere in the period.
   initial begin
     pix_clk = 1'b0;
     forever #8 pix_clk = ~pix_clk;
@@ -80,6 +80,7 @@ module dace_spf_tb;
   bit finished = 0;
   int timeout_us = 0;
   bit figures = 0;
+  string stall_figure = "";
   int stall_limit = -1;
   longint stall_base = 0;
   bit monitor_on = 0;
@@ -112,6 +113,8 @@ module dace_spf_tb;
   int flush_frame[$];
   int flush_first[$];
   logic [63:0] trailer_word[$];
+  int trailer_first[$];
+  int trailer_count[$];
   logic [63:0] spot_word[$];
   bit spot_used[$];
   int piece_count = 0;
@@ -144,10 +147,28 @@ module dace_spf_tb;
   string reset_domains[$];
   int reset_lengths[$];
   event reset_request;
+
+  // a reset placed against an edge of one clock
+  string phase_domain;
+  int phase_ns = 0;
+  string phase_clock;
+  int phase_edge = 0;
+  int phase_offset_ps = 0;
+  bit phase_armed = 0;
+  bit phase_from_beat = 0;
+  event phase_request;
+  real core_edge = 0.0;
+  real core_edge_before = 0.0;
+  real pix_edge = 0.0;
+  real tx_edge = 0.0;
   int word_position = 0;
   logic [63:0] record[4];
   bit cut_pending = 0;
-  int cut_real = 0;
+  int cut_low = 0;
+  int cut_high = 0;
+  bit transfer_due = 0;
+  real transfer_edge = 0.0;
+  real assertion_time = -1.0;
   bit cut_by_core = 0;
   bit valid_at_assertion = 0;
   bit assertion_seen = 0;
@@ -180,6 +201,9 @@ module dace_spf_tb;
     if (figures) begin
       $display("FIGURE link_stall_cycles %0d", link_stalls);
       $display("FIGURE flush_cycles %0d", flush_cycles_max);
+    end
+    if (stall_figure != "") begin
+      $display("FIGURE %s %0d", stall_figure, link_stalls);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -285,9 +309,8 @@ module dace_spf_tb;
         flush_timed.push_back(timed != 0);
         flush_frame.push_back(frame);
         flush_first.push_back(spot_used.size());
-        for (int k = 0; k < 4; k++) begin
-          trailer_word.push_back(64'd0);
-        end
+        trailer_first.push_back(trailer_word.size());
+        trailer_count.push_back(0);
       end
       else if (kind == "spot") begin
         fields = $sscanf(line, "%s %h %h %h %h", kind, w[0], w[1], w[2], w[3]);
@@ -299,8 +322,9 @@ module dace_spf_tb;
       else if (kind == "trailer") begin
         fields = $sscanf(line, "%s %h %h %h %h", kind, w[0], w[1], w[2], w[3]);
         for (int k = 0; k < 4; k++) begin
-          trailer_word[trailer_word.size() - 4 + k] = w[k];
+          trailer_word.push_back(w[k]);
         end
+        trailer_count[trailer_count.size() - 1]++;
       end
       else if (kind == "piece") begin
         fields = $sscanf(line, "%s %d %d %h %h %h %h", kind, group, ahead_of, w[0], w[1], w[2], w[3]);
@@ -346,16 +370,28 @@ module dace_spf_tb;
     return 1;
   endfunction
 
+  // a cut record's few real words can fit several spots, and then none of them is taken as sent
   function automatic bit take_spot(input int flush, input logic [63:0] words[4], input int length);
     int first;
+    int found;
+    int candidates;
     first = flush_first[flush];
+    candidates = 0;
     for (int j = first; j < first + flush_spots[flush]; j++) begin
       if (!spot_used[j] && spot_matches(j, words, length)) begin
-        spot_used[j] = 1'b1;
-        return 1;
+        if (candidates == 0) begin
+          found = j;
+        end
+        candidates++;
+        if (length == 4) begin
+          break;
+        end
       end
     end
-    return 0;
+    if (candidates == 1 || (candidates > 0 && length == 4)) begin
+      spot_used[found] = 1'b1;
+    end
+    return candidates > 0;
   endfunction
 
   function automatic void check_spot(input logic [63:0] words[4]);
@@ -408,15 +444,36 @@ module dace_spf_tb;
     int missing;
     int cycles;
     int first;
+    bit matched;
     if (flush_head >= flush_count) begin
       fail({"trailer not expected: ", words_text(words[0], words[1], words[2], words[3])});
       return;
     end
-    for (int k = 0; k < 4; k++) begin
-      if (words[k] !== trailer_word[4 * flush_head + k]) begin
-        fail($sformatf("trailer of frame %0d word %0d: got %016h, want %016h", flush_frame[flush_head], k,
-          words[k], trailer_word[4 * flush_head + k]));
+    // a scene whose outcome depends on the phase of a reset lists every allowed trailer
+    matched = 0;
+    for (int j = 0; j < trailer_count[flush_head]; j++) begin
+      first = trailer_first[flush_head] + 4 * j;
+      if (!matched && words[0] === trailer_word[first] && words[1] === trailer_word[first + 1]
+          && words[2] === trailer_word[first + 2] && words[3] === trailer_word[first + 3]) begin
+        matched = 1;
+        if (trailer_count[flush_head] > 1) begin
+          $display("trailer of frame %0d takes form %0d of %0d", flush_frame[flush_head], j + 1,
+            trailer_count[flush_head]);
+        end
       end
+    end
+    if (!matched && trailer_count[flush_head] == 1) begin
+      first = trailer_first[flush_head];
+      for (int k = 0; k < 4; k++) begin
+        if (words[k] !== trailer_word[first + k]) begin
+          fail($sformatf("trailer of frame %0d word %0d: got %016h, want %016h", flush_frame[flush_head], k,
+            words[k], trailer_word[first + k]));
+        end
+      end
+    end
+    else if (!matched) begin
+      fail($sformatf("trailer of frame %0d matches none of its %0d allowed forms: %s", flush_frame[flush_head],
+        trailer_count[flush_head], words_text(words[0], words[1], words[2], words[3])));
     end
     missing = 0;
     first = flush_first[flush_head];
@@ -448,16 +505,35 @@ module dace_spf_tb;
     flush_head++;
   endfunction
 
-  // a record cut by a reset: the words presented before it are real, the rest must be fillers
+  function automatic int real_words(input logic [63:0] words[4]);
+    int count;
+    count = 0;
+    while (count < 4 && words[count][63:62] != TAG_ABORTED) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // a record cut by a reset: the words presented before it are real, the rest must be fillers. A reset
+  // at the very edge that loads a word may or may not present that word, so cut_high can be one more.
   function automatic void check_cut(input logic [63:0] words[4]);
     bit found;
-    for (int k = 0; k < 4; k++) begin
-      if (k < cut_real && words[k][63:62] == TAG_ABORTED) begin
-        fail($sformatf("word %0d of a cut record was presented before the reset but reads as a filler", k));
-      end
-      if (k >= cut_real && words[k] !== FILLER) begin
+    int count;
+    count = real_words(words);
+    if (count < cut_low) begin
+      fail($sformatf("word %0d of a cut record was presented before the reset but reads as a filler", count));
+    end
+    else if (count > cut_high) begin
+      fail($sformatf("word %0d of a cut record is %016h, want the aborted filler", cut_high, words[cut_high]));
+    end
+    for (int k = count; k < 4; k++) begin
+      if (words[k] !== FILLER) begin
         fail($sformatf("word %0d of a cut record is %016h, want the aborted filler", k, words[k]));
       end
+    end
+    if (count == 0) begin
+      fail("a cut record holds no real word");
+      return;
     end
     if (words[0][63:62] != TAG_SPOT) begin
       fail($sformatf("cut record with tag %0d; only spot records are cut by these scenes", words[0][63:62]));
@@ -465,10 +541,10 @@ module dace_spf_tb;
     end
     found = 0;
     if (cut_by_core && dropped_flush >= 0) begin
-      found = take_spot(dropped_flush, words, cut_real);
+      found = take_spot(dropped_flush, words, count);
     end
     else if (flush_head < flush_count) begin
-      found = take_spot(flush_head, words, cut_real);
+      found = take_spot(flush_head, words, count);
     end
     if (!found) begin
       fail({"the real words of a cut record match no expected spot: ",
@@ -479,12 +555,21 @@ module dace_spf_tb;
   function automatic void check_record(input real at);
     logic [1:0] tag;
     tag = record[0][63:62];
-    if (cut_pending && cut_real < 4) begin
-      check_cut(record);
+    // a whole record after the reset was either never started or finished at the edge of the reset
+    if (cut_pending) begin
       cut_pending = 0;
-      return;
+      if (!(real_words(record) == 4 && (cut_high == 4 || cut_low == 0))) begin
+        check_cut(record);
+        return;
+      end
+      if (cut_high == 4 && cut_by_core && dropped_flush >= 0) begin
+        if (!take_spot(dropped_flush, record, 4)) begin
+          fail({"a record finished at the edge of a core reset matches no expected spot: ",
+            words_text(record[0], record[1], record[2], record[3])});
+        end
+        return;
+      end
     end
-    cut_pending = 0;
     for (int k = 1; k < 4; k++) begin
       if (record[k][63:62] != tag) begin
         fail($sformatf("record words carry tags %0d and %0d: %s", tag, record[k][63:62],
@@ -509,15 +594,33 @@ module dace_spf_tb;
     end
   endfunction
 
-  // resets, asserted and released 2 ns after a pix edge
+  // resets
 
   function automatic void reset_asserted(input string domain);
+    int low;
+    int high;
     valid_at_assertion = spot_valid === 1'b1;
     assertion_seen = 1;
-    if (domain == "tx" || domain == "core") begin
-      if (!cut_pending && (word_position != 0 || spot_valid === 1'b1)) begin
+    assertion_time = $realtime;
+    if ((domain == "tx" || domain == "core") && !cut_pending) begin
+      // a word counted at the last falling edge is presented until its rising edge, and at that very edge
+      // the next word may be loaded or not
+      if (transfer_due && $realtime < transfer_edge - 0.0005) begin
+        low = word_position;
+        high = word_position;
+      end
+      else if (transfer_due && $realtime < transfer_edge + 0.0005) begin
+        low = word_position;
+        high = word_position + 1;
+      end
+      else begin
+        low = word_position + (spot_valid === 1'b1 ? 1 : 0);
+        high = low;
+      end
+      if (high > 0) begin
         cut_pending = 1;
-        cut_real = word_position + (spot_valid === 1'b1 ? 1 : 0);
+        cut_low = low;
+        cut_high = high;
         cut_by_core = domain == "core";
       end
     end
@@ -531,29 +634,113 @@ module dace_spf_tb;
     end
   endfunction
 
-  task automatic pulse_reset(input string domain, input int ns);
-    int edges;
-    edges = (ns + 15) / 16;
-    @(posedge pix_clk);
-    #2;
-    reset_asserted(domain);
+  function automatic void drive_reset(input string domain, input logic level);
     case (domain)
-      "pix": pix_rst_n = 1'b0;
-      "core": core_rst_n = 1'b0;
-      "tx": tx_rst_n = 1'b0;
+      "pix": pix_rst_n = level;
+      "core": core_rst_n = level;
+      "tx": tx_rst_n = level;
       default: fail({"unknown reset domain ", domain});
     endcase
+  endfunction
+
+  // asserted 2 ns after the next pix edge, or at the time given; released 2 ns after a pix edge
+  task automatic pulse_reset(input string domain, input int ns, input real at);
+    int edges;
+    edges = (ns + 15) / 16;
+    if (at < 0.0) begin
+      @(posedge pix_clk);
+      #2;
+    end
+    else if (at > $realtime) begin
+      #(at - $realtime);
+    end
+    reset_asserted(domain);
+    drive_reset(domain, 1'b0);
     reset_seen = 1;
-    $display("%s reset asserted at %0t for %0d ns", domain, $time, ns);
+    $display("%s reset asserted at %0.3f ns for %0d ns", domain, $realtime, ns);
     repeat (edges) @(posedge pix_clk);
     #2;
-    case (domain)
-      "pix": pix_rst_n = 1'b1;
-      "core": core_rst_n = 1'b1;
-      "tx": tx_rst_n = 1'b1;
-      default: ;
-    endcase
+    drive_reset(domain, 1'b1);
   endtask
+
+  // the time of rising edge number count of a clock, counted from now
+  function automatic real edge_time(input string clock, input int count);
+    real period;
+    real next_edge;
+    case (clock)
+      "core": begin
+        period = core_edge - core_edge_before;
+        next_edge = core_edge;
+      end
+      "pix": begin
+        period = 16.0;
+        next_edge = pix_edge;
+      end
+      "tx": begin
+        period = 8.0;
+        next_edge = tx_edge;
+      end
+      default: begin
+        fail({"unknown clock ", clock});
+        return $realtime;
+      end
+    endcase
+    while (next_edge < $realtime + 0.0005) begin
+      next_edge += period;
+    end
+    return next_edge + (count - 1) * period;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge_before = core_edge;
+    core_edge = $realtime;
+  end
+
+  always @(posedge pix_clk) begin
+    pix_edge = $realtime;
+  end
+
+  always @(posedge tx_clk) begin
+    tx_edge = $realtime;
+  end
+
+  initial begin : phase_pulser
+    real at;
+    forever begin
+      @(phase_request);
+      // core edges are counted from the pix edge that takes the beat, so that each count meets the same
+      // step of the input FIFO's read side in every scene
+      if (phase_from_beat && phase_clock == "core") begin
+        @(posedge pix_clk);
+      end
+      at = edge_time(phase_clock, phase_edge) + phase_offset_ps / 1000.0;
+      if (at < $realtime) begin
+        fail($sformatf("a reset %0d ps from edge %0d of %s lies in the past", phase_offset_ps, phase_edge,
+          phase_clock));
+      end
+      pulse_reset(phase_domain, phase_ns, at);
+      resets_busy = 0;
+    end
+  end
+
+  // a reset placed against the edges that follow the next beat offered, or now with start set
+  function automatic void request_phase(input string domain, input int ns, input string clock, input int count,
+                                        input int offset_ps, input bit start);
+    phase_domain = domain;
+    phase_ns = ns;
+    phase_clock = clock;
+    phase_edge = count;
+    phase_offset_ps = offset_ps;
+    resets_busy = 1;
+    reset_seen = 0;
+    phase_from_beat = !start;
+    if (start) begin
+      ->phase_request;
+    end
+    else begin
+      phase_armed = 1;
+    end
+  endfunction
 
   function automatic void request_reset(input string domain, input int ns);
     reset_domains.push_back(domain);
@@ -568,7 +755,7 @@ module dace_spf_tb;
       while (reset_domains.size() == 0) begin
         @(reset_request);
       end
-      pulse_reset(reset_domains.pop_front(), reset_lengths.pop_front());
+      pulse_reset(reset_domains.pop_front(), reset_lengths.pop_front(), -1.0);
       if (reset_domains.size() == 0) begin
         resets_busy = 0;
       end
@@ -617,6 +804,10 @@ module dace_spf_tb;
   task automatic send_beat(input logic [63:0] data, input bit is_header, input bit ends);
     pix_valid = 1'b1;
     pix_data = data;
+    if (phase_armed) begin
+      phase_armed = 0;
+      ->phase_request;
+    end
     while (pix_ready !== 1'b1) begin
       if (link_started) begin
         link_stalls++;
@@ -648,6 +839,7 @@ module dace_spf_tb;
     int b;
     int c;
     int d;
+    string clock;
     logic [63:0] value;
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -671,11 +863,29 @@ module dace_spf_tb;
         end
         "timeout_us": fields = $sscanf(line, "%s %d", kind, timeout_us);
         "figures": figures = 1;
+        "stall_figure": fields = $sscanf(line, "%s %s", kind, stall_figure);
         "stall_limit": begin
           fields = $sscanf(line, "%s %d", kind, stall_limit);
           stall_base = link_stalls;
         end
         "stall_end": check_stalls();
+        "phase": begin
+          fields = $sscanf(line, "%s %s %d %s %d %d", kind, rest, a, clock, b, c);
+          request_phase(rest, a, clock, b, c, 0);
+        end
+        "waitphase": begin
+          idle_pixel_side();
+          wait (reset_seen);
+          @(negedge pix_clk);
+        end
+        "drain": begin
+          fields = $sscanf(line, "%s %d %d", kind, a, b);
+          idle_pixel_side();
+          while (flush_head < a || piece_head < b || word_position != 0 || cut_pending || tx_queue.size() > 0
+                 || tx_busy) begin
+            @(negedge pix_clk);
+          end
+        end
         "powerup": begin
           power_up();
           @(negedge pix_clk);
@@ -756,7 +966,8 @@ module dace_spf_tb;
   always @(negedge pix_clk) begin
     bit in_reset;
     in_reset = pix_rst_n !== 1'b1 || core_rst_n !== 1'b1;
-    if (monitor_on) begin
+    // a reset asserted at this very instant is judged at the next edge
+    if (monitor_on && $realtime != assertion_time) begin
       if (test_mode === 1'b1 && pix_ready !== 1'b0) begin
         fail("pix_ready is not low in test mode");
       end
@@ -787,6 +998,8 @@ module dace_spf_tb;
     string word;
     string argument;
     int number;
+    int count;
+    int offset;
     int fields;
     word = "";
     argument = "";
@@ -822,6 +1035,14 @@ module dace_spf_tb;
       spot_phase = 4;
       tx_busy = 1;
     end
+    else if (word == "cut") begin
+      // words flow from the next rising edge on, and the reset lands against one of their edges
+      fields = $sscanf(command, "%s %s %d %d %d", word, argument, number, count, offset);
+      ready_mode = READY_HIGH;
+      request_phase(argument, number, "tx", count, offset, 1);
+      spot_phase = 4;
+      tx_busy = 1;
+    end
     else if (word == "delay") begin
       fields = $sscanf(command, "%s %d", word, number);
       spot_delay_end = $realtime + number;
@@ -839,8 +1060,8 @@ module dace_spf_tb;
     in_reset = tx_rst_n !== 1'b1 || core_rst_n !== 1'b1;
     both_in_reset = tx_rst_n !== 1'b1 && core_rst_n !== 1'b1;
 
-    // presented word and spot_valid
-    if (monitor_on) begin
+    // presented word and spot_valid; a reset asserted at this very instant is judged at the next edge
+    if (monitor_on && $realtime != assertion_time) begin
       if (test_mode === 1'b1 && spot_valid !== 1'b0) begin
         fail("spot_valid is not low in test mode");
       end
@@ -894,13 +1115,18 @@ module dace_spf_tb;
       READY_TAKE: spot_ready = spot_transfers < take_target;
       default: spot_ready = 1'b0;
     endcase
+    // the packer's ready moves only here, so a tx reset asserted in the half period before a rising edge
+    // still sees the word taken at that edge
     if (tx_rst_n !== 1'b1) begin
       spot_ready = 1'b0;
     end
 
     // transfer at the next rising edge; the words of a record follow each other without gaps
     spot_next_due = 0;
+    transfer_due = 0;
     if (monitor_on && spot_valid === 1'b1 && spot_ready === 1'b1) begin
+      transfer_due = 1;
+      transfer_edge = $realtime + 4.0;
       spot_transfers++;
       spot_next_due = word_position < 3 && !in_reset && !cut_pending;
       take_word(spot_data, $realtime + 4.0);

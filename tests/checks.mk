@@ -19,7 +19,8 @@ else
 endif
 
 .PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
-  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails
+  hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails saturation-fold-run \
+  saturation-fold-run-fails
 
 # $(call netlist_sim,TOP,TESTBENCH,NETLIST,LOG) writes the file list beside the log and the exit status to LOG.status
 define netlist_sim
@@ -55,6 +56,19 @@ saturation-run-fails: tests/cases/saturation_unflagged.stim tests/cases/saturati
 	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_run_fails.log; \
 	  then echo "the saturation run refused the record without its flag, as it must"; \
 	  else echo "the saturation run passed a record against a wrong flag"; exit 1; fi
+
+# two spots below 2^20 - 1 pixels each, whose fold passes it, over 17 full frames
+saturation-fold-run: tests/cases/saturation_fold.stim tests/cases/saturation_fold.exp
+	$(call saturation_run,saturation_fold,$(LOGS)/saturation_fold_run.log)
+	@test "$$(cat $(LOGS)/saturation_fold_run.log.status)" = 0 && grep -q "^BENCH PASS" $(LOGS)/saturation_fold_run.log \
+	  && ! grep -qE "^BENCH FAIL|^ERROR" $(LOGS)/saturation_fold_run.log
+
+# the run must refuse the folded record when the saturation flag is not expected
+saturation-fold-run-fails: tests/cases/saturation_fold_unflagged.stim tests/cases/saturation_fold_unflagged.exp
+	$(call saturation_run,saturation_fold_unflagged,$(LOGS)/saturation_fold_run_fails.log)
+	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_fold_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_fold_run_fails.log; \
+	  then echo "the fold saturation run refused the record without its flag, as it must"; \
+	  else echo "the fold saturation run passed a record against a wrong flag"; exit 1; fi
 
 # chain order and lengths, traced in the stitched layout and held to the stitch report
 $(CHECKS)/chains.svh: $(CHECK_DEF) $(REPORTS)/scan_chains.txt tests/scan/scan_chains.tcl

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -8,8 +9,8 @@ ROOT = os.path.dirname(HERE)
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 sys.dont_write_bytecode = True
 
-from dace_spf_model import (FRAME_BEATS, ROW_BEATS, ModelError, Picture, SpotModel, config_payload,  # noqa: E402
-                            header_beat, read_package, row_runs)
+from dace_spf_model import (COUNT_MAX, FRAME_BEATS, ROW_BEATS, ModelError, Picture, SpotModel,  # noqa: E402
+                            config_payload, header_beat, read_package, row_runs)
 
 CASES = os.path.join(HERE, 'cases')
 COMMAND = 'python3 tests/gen_cases.py'
@@ -110,6 +111,43 @@ class Program:
     def wait_tx(self):
         self.line('waittx')
 
+    def drain(self):
+        events = self.model.events
+        flushes = sum(1 for event in events if event['kind'] == 'flush')
+        pieces = sum(1 for event in events if event['kind'] == 'piece')
+        self.line('drain %d %d' % (flushes, pieces))
+        self.delay_ns += 8000
+
+    def branches(self, outcomes, rest):
+        # Each outcome of a reset is run on its own copy of the model, with the stimulus that follows. The
+        # stimulus and the records must agree, and the trailers that differ are all allowed.
+        start = self.model
+        saved = (len(self.lines), self.beats, self.delay_ns)
+        runs = []
+        for outcome in outcomes:
+            self.model = copy.deepcopy(start)
+            outcome(self.model)
+            rest()
+            runs.append((self.model, self.lines[saved[0]:], self.beats, self.delay_ns))
+            del self.lines[saved[0]:]
+            self.beats, self.delay_ns = saved[1], saved[2]
+        self.model, lines, self.beats, self.delay_ns = runs[0]
+        self.lines += lines
+        count = len(start.events)
+        for model, other_lines, _, _ in runs[1:]:
+            if other_lines != lines or len(model.events) != len(self.model.events):
+                raise ModelError('the outcomes of a reset differ in their stimulus or their records')
+            for event, other in zip(self.model.events[count:], model.events[count:]):
+                if event['kind'] != other['kind'] or event['kind'] == 'piece' and event['words'] != other['words']:
+                    raise ModelError('the outcomes of a reset differ in their records')
+                if event['kind'] != 'flush':
+                    continue
+                if sorted(event['spots']) != sorted(other['spots']) or event['void'] != other['void']:
+                    raise ModelError('frame %d: the outcomes of a reset differ in their spots' % event['frame'])
+                trailers = event.setdefault('trailers', [event['trailer']])
+                if other['trailer'] not in trailers:
+                    trailers.append(other['trailer'])
+
     def idle(self, ns):
         self.line('idle %d' % ns)
         self.delay_ns += ns
@@ -134,12 +172,13 @@ class Program:
             for spot in sorted(event['spots']):
                 lines.append('spot ' + ' '.join('%016x' % word for word in spot))
             if not event['void']:
-                lines.append('trailer ' + ' '.join('%016x' % word for word in event['trailer']))
+                for trailer in event.get('trailers', [event['trailer']]):
+                    lines.append('trailer ' + ' '.join('%016x' % word for word in trailer))
         with open(os.path.join(CASES, self.name + '.exp'), 'w') as handle:
             handle.write('\n'.join(lines + ['end']) + '\n')
         pieces = sum(1 for event in events if event['kind'] == 'piece')
         spots = sum(len(event['spots']) for event in flushes)
-        print('%-9s %6d beats %4d flushes %5d spots %4d pieces, sim about %.2f ms' % (
+        print('%-15s %6d beats %4d flushes %5d spots %4d pieces, sim about %.2f ms' % (
             self.name, self.beats, len(flushes), spots, pieces,
             (self.beats * BEAT_NS + self.delay_ns) / 1e6))
         return flushes
@@ -390,6 +429,7 @@ def labels():
 
 def overflow():
     program = Program('overflow')
+    program.line('stall_figure overflow_link_stall_cycles')
     program.line('powerup')
     program.tx('ready high')
     program.config(1000, 3, 16)
@@ -433,6 +473,34 @@ def overflow():
     flushes = program.write()
     if not flushes[0]['list_drops'] or not flushes[2]['pool_drops'] or len(flushes[2]['spots']) != 512:
         raise ModelError('the overflow case misses an overflow')
+    return flushes
+
+
+# The densest union pattern that stays free of link backpressure: in each pair of rows, 24 one-pixel runs four
+# columns apart are united by a bar in the row below, which ends at the right edge or starts at the left one.
+# 21 pairs take 504 labels, so the frame before is empty, and the empty frame after closes the 21 spots.
+
+def dense():
+    program = Program('dense')
+    program.line('stall_figure dense_link_stall_cycles')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 16)
+    program.frame(1, program.picture([], 9, 1101))
+    shapes = []
+    for pair in range(21):
+        y = 100 + 2 * pair
+        x = 163 if pair % 2 == 0 else 0
+        shapes += [(x, x, y, y, 3000, 0, 4, 0, 24, 1), (x, x + 92, y + 1, y + 1, 3000)]
+    program.frame(2, program.picture(shapes, 9, 1102), actions={0: lambda: program.line('stall_limit 0')})
+    program.frame(3, program.picture([], 9, 1103))
+    program.line('stall_end')
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    spots = flushes[-1]['spots']
+    if len(spots) != 21 or any((spot[0] >> 42) & COUNT_MAX != 117 for spot in spots):
+        raise ModelError('dense: the last flush does not send 21 spots of 117 pixels')
     return flushes
 
 
@@ -600,6 +668,96 @@ def resets():
     return program.write()
 
 
+# Each reset alone, asserted at steps through the edges that take a configuration payload and through the
+# edges that load a word at the spot port. The configuration of the next frame must be wholly the one before
+# the packet, wholly the new one or the reset values, as its trailer shows, and a cut record must be real words
+# followed by fillers.
+
+PHASE_SETTINGS = ((1200, 5, 9), (2100, 7, 12))
+PHASE_RESET_NS = 40
+PAYLOAD_PHASES = [('pix', 1, offset) for offset in (-2000, 0, 2000)]
+PAYLOAD_PHASES += [('core', edge, offset) for edge in range(2, 8) for offset in (-1000, 0, 1000)]
+WORD_PHASES = [(edge, offset) for edge in range(1, 5) for offset in (-3000, -1000, 0, 1000, 3000)]
+
+
+def payload_outcomes(domain, payload):
+    # payload read by the parser before the reset, lost with the input FIFO, or offered again after it
+    def loaded(model):
+        model.beat(payload)
+        reset(model)
+
+    def lost(model):
+        reset(model)
+
+    def again(model):
+        reset(model)
+        model.beat(payload)
+
+    def reset(model):
+        if domain == 'pix':
+            model.mark()
+        elif domain == 'core':
+            model.core_reset(False)
+        else:
+            model.tx_reset(False)
+    return [loaded] if domain == 'tx' else [loaded, lost, again]
+
+
+def payload_phase(program, domain, clock, edge, offset, number):
+    settle, new = PHASE_SETTINGS[number % 2], PHASE_SETTINGS[1 - number % 2]
+    program.drain()
+    program.config(*settle)
+    program.idle(200)
+    program.header(TYPE_CONFIG)
+    payload = config_payload(*new)
+    program.line('phase %s %d %s %d %d' % (domain, PHASE_RESET_NS, clock, edge, offset))
+    program.line('raw %016x' % payload)
+    program.line('waitphase')
+    program.beats += 1
+    program.delay_ns += PHASE_RESET_NS + (6000 if domain == 'core' else 0)
+    dots = [(20 + 40 * j, 27 + 40 * j, 0, 0, 6000, 100) for j in range(3)]
+    picture = program.picture(dots, 9, 900 + number % 50)
+    program.branches(payload_outcomes(domain, payload), lambda: cut_frame(program, number, picture, 3))
+
+
+def word_phase(program, domain, edge, offset, number):
+    program.drain()
+    program.tx('ready low')
+    program.config(*PHASE_SETTINGS[0])
+    blocks = [(4 + 20 * j, 6 + 20 * j, 0, 1, 5000, 100) for j in range(12)]
+    cut_frame(program, number, program.picture(blocks, 9, 950 + number % 50), 4)
+    program.tx('waitvalid')
+    program.tx('cut %s %d %d %d' % (domain, PHASE_RESET_NS, edge, offset))
+    program.delay_ns += PHASE_RESET_NS + (6000 if domain == 'core' else 0)
+    if domain == 'pix':
+        program.model.mark()
+    elif domain == 'core':
+        program.model.core_reset(True)
+    else:
+        program.model.tx_reset(True)
+    program.tx('waitrelease')
+    program.tx('ready high')
+    program.wait_tx()
+
+
+def phases():
+    program = Program('phases')
+    program.line('powerup')
+    program.tx('ready high')
+    number = 1000
+    for domain in ('pix', 'core', 'tx'):
+        for clock, edge, offset in PAYLOAD_PHASES:
+            payload_phase(program, domain, clock, edge, offset, number)
+            number += 1
+    for domain in ('pix', 'core', 'tx'):
+        for edge, offset in WORD_PHASES:
+            word_phase(program, domain, edge, offset, number)
+            number += 1
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
 def cancelled_walk(program):
     # Frame 61 is cut about 25 cycles after the loader starts on row 8 of frame 60, whose 24 labels form a
     # chain of 23 links, so finds and path compressions are under way at the cut. A compression that lands
@@ -656,29 +814,62 @@ def saturation():
         program.frame(number, program.picture([(0, 255, 0, 255, 3000)], 9, 800 + number))
     program.end_of_series()
     flushes = program.write()
-    spots = [spot for event in flushes for spot in event['spots']]
-    if len(spots) != 1 or not (spots[0][3] >> 3) & 1:
-        raise ModelError('saturation: the model does not flush one saturated spot')
+    write_unflagged('saturation', flushes)
+    return flushes
 
-    # the failing case of the run: the same stimulus, with the record expected without its saturation flag
+
+# Two spots, columns 0 to 126 and 128 to 255, grow apart for 16 frames and rows 0 to 254 of frame 17. Neither
+# reaches 2^20 - 1 pixels, but their sum does, and the full row 255 of frame 17 unites them, so the fold
+# saturates the record. 17 full frames run on their own, as the saturation case does
+# (make saturation-fold-run).
+
+def saturation_fold():
+    program = Program('saturation_fold')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 20)
+    halves = [(0, 126, 0, 255, 3000), (128, 255, 0, 255, 3000)]
+    for number in range(1, 17):
+        program.frame(number, program.picture(halves, 9, 820 + number))
+
+    def before_union():
+        model = program.model
+        roots = [label for label in range(model.num_labels) if model.live[label] and model.parent[label] == label]
+        counts = [model.records[label].count for label in roots]
+        if len(roots) != 2 or max(counts) >= COUNT_MAX or sum(counts) <= COUNT_MAX or any(
+                model.records[label].sat for label in roots):
+            raise ModelError('saturation_fold: the two spots do not reach 2^20 - 1 only together: %r' % counts)
+    joined = program.picture(halves + [(0, 255, 255, 255, 3000)], 9, 837)
+    program.frame(17, joined, actions={255: before_union})
+    program.end_of_series()
+    flushes = program.write()
+    write_unflagged('saturation_fold', flushes)
+    return flushes
+
+
+def write_unflagged(name, flushes):
+    # the failing case of a saturation run: the same stimulus, with the record expected without its flag
+    spots = [spot for event in flushes for spot in event['spots']]
+    if len(spots) != 1 or not (spots[0][3] >> 3) & 1 or (spots[0][0] >> 42) & COUNT_MAX != COUNT_MAX:
+        raise ModelError('%s: the model does not flush one saturated spot' % name)
     flagged = '%016x' % spots[0][3]
     unflagged = '%016x' % (spots[0][3] & ~(1 << 3))
-    with open(os.path.join(CASES, 'saturation.stim')) as handle:
+    with open(os.path.join(CASES, name + '.stim')) as handle:
         stimulus = handle.read()
-    with open(os.path.join(CASES, 'saturation.exp')) as handle:
+    with open(os.path.join(CASES, name + '.exp')) as handle:
         expected = handle.read()
     if expected.count(flagged) != 1:
-        raise ModelError('saturation: the flagged word is not found once in the expectation')
-    with open(os.path.join(CASES, 'saturation_unflagged.stim'), 'w') as handle:
+        raise ModelError('%s: the flagged word is not found once in the expectation' % name)
+    with open(os.path.join(CASES, name + '_unflagged.stim'), 'w') as handle:
         handle.write(stimulus)
-    with open(os.path.join(CASES, 'saturation_unflagged.exp'), 'w') as handle:
+    with open(os.path.join(CASES, name + '_unflagged.exp'), 'w') as handle:
         handle.write(expected.replace(flagged, unflagged))
-    return flushes
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, labels, overflow, config, series, resets, scan, saturation):
+    for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
+                  saturation_fold):
         build()
 
 
