@@ -183,7 +183,7 @@ frame start the resolver waits until the loader has filled N.
 
 Each union issues a fold of b into a. Accumulations and the frame end pass
 to the accumulator through a two-entry operation queue, and folds through a
-fold queue of FOLD_QUEUE_DEPTH (20) label pairs of 18 bits. The accumulator
+fold queue of FOLD_QUEUE_DEPTH (24) label pairs of 18 bits. The accumulator
 is offered the head of the operation queue whenever that queue holds an
 entry. The head of the fold queue is offered only while the operation queue
 is empty and no run waits in the resolver, because a fold started just
@@ -230,7 +230,7 @@ there while the flush of the previous frame is still running.
    operation queue      2 x 100              accumulations and the frame end, with run
    frame end kept       16 + 6, 2            frame number and span of the queued frame
                                              end, and the number of frame ends queued
-   fold queue           20 x 18              labels a and b of each queued fold
+   fold queue           24 x 18              labels a and b of each queued fold
    fold pointers        5, 5, 5              write, read and count
    taken operation      1, 1                 taken in the previous cycle, from the fold
                                              queue
@@ -828,8 +828,8 @@ runs in a row, accumulations take 48 of the row's 117.76 cycles, which leaves
 about 59% of the moment macro cycles for folds and the emitter's reads.
 
 Folds come in bursts. A bar that unites k separate runs of the row above
-issues k - 1 folds in k - 1 cycles, 21 at k = 22, which take the accumulator
-about 65 cycles. The fold queue holds them, so the resolver goes on with the
+issues k - 1 folds in k - 1 cycles, 23 at k = 24, which take the accumulator
+about 71 cycles. The fold queue holds them, so the resolver goes on with the
 next runs, their accumulations overtake the queued folds, and the folds
 drain in the cycles that accumulations leave free. The average demand
 is bounded, since every fold retires a root that a run allocated.
@@ -841,18 +841,18 @@ share of a pair is as follows.
 .. table:: Accumulator cycles for a pair of rows
 
    ==============================  ==========  ============  ==============
-   work                            count       cycles each   k = 22
+   work                            count       cycles each   k = 24
    ==============================  ==========  ============  ==============
-   accumulations                   k + 1       2             46
-   folds                           k - 1       3, 5 for the  65
+   accumulations                   k + 1       2             50
+   folds                           k - 1       3, 5 for the  71
                                                first
-   total                                                     111 of 235.52
+   total                                                     121 of 235.52
    ==============================  ==========  ============  ==============
 
 The total, 5k + 1 cycles, fits two row times up to k = 46. The emitter's
 reads of the previous flush take only cycles that no operation needs, one a
 record, and keep up with the spot port at 64 reads a pair. A pair uses
-5k - 1 macro cycles and leaves 236.5 - 5k free, 126 at k = 22, so the flush
+5k - 1 macro cycles and leaves 236.5 - 5k free, 116 at k = 24, so the flush
 bound holds beside the pattern.
 
 The burst sets the bound. When a bar ends at the end of its row and the next
@@ -867,34 +867,36 @@ the cycles that the 16-beat input FIFO absorbs. The queues between the
 extractor and the accumulator hold a few items more, which is margin. The
 next row's runs keep the bar's folds waiting, so the fold queue must hold
 them all but the one that starts first, k - 1 <= FOLD_QUEUE_DEPTH + 1. Runs
-four columns apart meet both conditions up to k = 22 (26.5 cycles), and
-one-pixel runs two columns apart up to k = 13 (28.0 cycles).
+four columns apart meet both conditions up to k = 24 (28.8 cycles), so a bar
+over RUNS_PER_ROW runs is inside the bound, and one-pixel runs two columns
+apart meet them up to k = 13 (28.0 cycles).
 
 The label pool limits how often the pattern repeats. A pair takes k new
 labels, and a label linked in frame g stays live until the sweep after frame
-g + 1, so a frame that follows an empty frame holds at most 23 pairs at
-k = 22 (506 labels). A bar over more than 22 runs, and a run that unites the
-roots of 24 runs above and of 24 runs of the previous frame (47 folds),
-issue more folds than the queue holds, and pictures of that kind are outside
+g + 1, so a frame that follows an empty frame holds at most 21 pairs at
+k = 24 (504 labels). A run that unites the roots of 24 runs above and of 24
+runs of the previous frame (47 folds) issues more folds than the queue
+holds, and rows of runs closer together than the condition above allows
+arrive faster than they are accumulated. Pictures of either kind are outside
 the bound.
 
 The testbench checks the bound with no link stall cycle allowed, on a frame
-that follows an empty frame and is followed by one. Rows 100 to 145 hold 23
+that follows an empty frame and is followed by one. Rows 100 to 141 hold 21
 pairs of one-pixel runs four columns apart and their bars, and the pairs
 alternate between the ends of the row.
 
-.. table:: Pattern at the bound, pair j = 0 to 22
+.. table:: Pattern at the bound, pair j = 0 to 20
 
    ==========  ==================================  ======================
    pair        runs in row 100 + 2j                bar in row 101 + 2j
    ==========  ==================================  ======================
-   j even      22 pixels at columns 171, 175, ...  columns 171 to 255
+   j even      24 pixels at columns 163, 167, ...  columns 163 to 255
                255
-   j odd       22 pixels at columns 0, 4, ... 84   columns 0 to 84
+   j odd       24 pixels at columns 0, 4, ... 92   columns 0 to 92
    ==========  ==================================  ======================
 
-Each pair becomes one spot of 107 pixels, and the flush after the following
-frame sends all 23. The workload run, with about 200 spots a frame, shows no
+Each pair becomes one spot of 117 pixels, and the flush after the following
+frame sends all 21. The workload run, with about 200 spots a frame, shows no
 link stall either.
 
 The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
@@ -928,13 +930,13 @@ tx cycle they take 8.03 us, or 924 core cycles. That leaves about 176 cycles
 for the last row of the frame to drain through the accumulator, the first
 record read and the crossings into and out of the core.
 
-The frame end waits for the fold queue. At most a full queue of 20 folds at
+The frame end waits for the fold queue. At most a full queue of 24 folds at
 three cycles and the two accumulations ahead of the frame end are left when
-the header arrives, which with the last write is about 70 cycles. The first
+the header arrives, which with the last write is about 82 cycles. The first
 record read and the crossings take about 42 cycles (the workload run's
 longest flush is 911 cycles for 235 records and a trailer, against 869
 cycles of words at the port), so the bound holds with 250 records and a full
-fold queue at about 1,036 cycles.
+fold queue at about 1,048 cycles.
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk, four reads and a crossing back, about 92 ns. Four

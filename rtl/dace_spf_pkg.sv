@@ -7,7 +7,7 @@ package dace_spf_pkg;
   localparam int RUN_LIST_DEPTH = 1024;
   localparam int FRAME_ROWS = 256;
   localparam int ROW_BEATS = 64;
-  localparam int FOLD_QUEUE_DEPTH = 20;
+  localparam int FOLD_QUEUE_DEPTH = 24;
 
   // stream format
   localparam logic [31:0] SYNC_WORD = 32'hDACE_5FA3;
