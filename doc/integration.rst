@@ -9,46 +9,21 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-Hand-off views
-==============
-
-The Makefile builds all views from the routed block.
-
-.. table:: Views
-
-   ====================  ==========================================================================
-   view                  content
-   ====================  ==========================================================================
-   GDS                   the routed block with the ten SRAM macros merged in
-   LEF                   the 1.6:1 outline, pins, obstructions on Metal1 to Metal5 and
-                         TopMetal1, no obstruction on TopMetal2
-   Liberty               one timing model per corner, slow (1.08 V, 125 C) and fast (1.32 V,
-                         -40 C for the cells and -55 C for the macros), with the clock
-                         insertion delays and port timing of func mode
-   netlist               the routed Verilog netlist, scan flops, hold cells and tree buffers
-                         included
-   SPEF                  the parasitics of the routed block
-   SDC                   one file per mode, func and shift, with the block's clocks and port
-                         budgets
-   scan chains           the eight chains in shift order as traced in the routed layout: each
-                         chain's scan_in and scan_out pins, functional domain and length, and
-                         each flop's position and polarity
-   ====================  ==========================================================================
-
-Each Liberty view is written in a session with only its own corner loaded, so
-that the fast view keeps the fast corner's delays. Its clock-to-output and
-check tables are indexed by the transition at the block's clock pin, so they
-hold no delay of a driver in front of that pin: views written from the
-routed layout of run R07 with the clock ports undriven came out byte for byte
-the same as with the constraints' port driver.
-
-The SRAM macros enter the block's timing through the kit's Liberty tables at
-the slow and fast corners, and their layout through the kit's GDS.
+Every figure in this document comes from run R08 (commit e498cc2), the whole
+sign-off of the landed layout: the sign-off report of that run, and the
+project's own reports and checks on the same build. Figures marked "sign-off" are the
+sign-off command's, with its own extraction. The others are the flow's, with
+the parasitics that the SPEF view holds.
 
 Placement and pins
 ==================
 
-.. table:: Pin sides
+The block is 2,822.88 x 1,765.26 um. It may be placed in R0 or MX (N or FS in
+DEF), which keep the pixel pins on the west and the spot pins on the east. MX
+moves core_clk, core_rst_n and the test pins to the opposite edges. MY and
+R180 turn the data flow around and are not used.
+
+.. table:: Pin edges in R0
 
    ======  ==============================================================================
    edge    pins
@@ -59,46 +34,165 @@ Placement and pins
    south   test_mode, scan_en, scan_clk, scan_in, scan_out
    ======  ==============================================================================
 
-The block may be placed in R0 or MX, which keep the pixel pins on the west
-and the spot pins on the east. MX moves core_clk and the test pins to the
-opposite edges. MY and R180 turn the data flow around and are not used.
+The signal pins lie on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. The supply pins VDD and VSS are on TopMetal1, and
+TopMetal2 carries nothing of the block.
 
-Power
-=====
+Hand-off views
+==============
 
-The supply pins VDD and VSS are stripes on TopMetal1, tied inside the block
-to a ring on Metal5 and TopMetal1, to Metal5 stripes and to the Metal1 rails.
-The top must connect both pins to its grid, through TopVia2 from
-TopMetal2 straps that cross the block. TopMetal2 carries nothing of the block
-and is otherwise free for the chip's routing.
+``make views`` builds every view from the routed block into
+``build/dace_spf/views``. Each file is also a make target of its own, with
+that path. All views are read by the installed open tools (OpenSTA, OpenROAD,
+KLayout) without any file of the project or of the sign-off command.
 
-The static IR drop limit is 3% per rail, from the chip's supply pads to the
-cells, and the drops of the top's grid and the block's grid add. The block's
-own drop, fed over all its TopMetal1 pins with the current of the workload
-run (42.5 mW), is 0.06% on VDD and 0.05% on VSS (run R05), so the top's grid
-must keep its drop at each instance's pins within the remaining 2.9%.
+.. table:: Views
+
+   ==========================  ===========================================================================
+   file                        content
+   ==========================  ===========================================================================
+   dace_spf.gds                the routed block with the ten SRAM macros merged in
+   dace_spf.lef                the abstract: CLASS BLOCK, the pins as routed, obstructions on Metal1 to
+                               Metal5 and TopMetal1, none on TopMetal2
+   dace_spf_func_slow.lib      timing model of func mode at the slow corner (1.08 V, 125 C)
+   dace_spf_func_fast.lib      timing model of func mode at the fast corner (1.32 V, -40 C for the cells
+                               and -55 C for the macros)
+   dace_spf_shift_slow.lib     timing model of shift mode at the slow corner
+   dace_spf_shift_fast.lib     timing model of shift mode at the fast corner
+   dace_spf.v                  the routed netlist, scan flops, hold cells and tree buffers included
+   dace_spf.spef               the parasitics of the routed block
+   dace_spf.func.sdc           constraints of func mode
+   dace_spf.shift.sdc          constraints of shift mode
+   dace_spf.scan_chains.txt    the eight chains in shift order as traced in the routed layout, with each
+                               flop's position and polarity
+   ==========================  ===========================================================================
+
+Timing models
+-------------
+
+Each model is one cell, ``dace_spf``, in a library named after its file (for
+example ``dace_spf_shift_fast``). It is written in a session that holds only
+its own mode and corner, so that the fast model keeps the fast corner's
+delays. The clock ports have no driving cell in that session, so the arcs
+hold no delay of a driver in front of them. Each clock pin carries its
+insertion delay as minimum and maximum clock tree path arcs. The func models
+time the pixel and spot ports against pix_clk and tx_clk. The shift models
+time scan_in and scan_out against scan_clk, so the top can time the scan ports
+of the four instances at 25 MHz. The top loads the model of one mode and one
+corner in each timing session.
+
+A model gives the port timing against the clock at the block's clock pin,
+with the insertion delay inside the block. Path exceptions given with
+-through or -to are left out of the models, so a model can be tighter than
+the constraints on scan_out in func mode and on spot_data in shift mode.
+``make models-check`` places four instances of each model on a small top and
+times every port of its mode for setup and hold, and ``make
+models-check-fails`` shows that it refuses the func model where the top times
+the scan ports in shift.
+
+Constraints
+-----------
+
+The two SDC files are written by OpenSTA from the project's constraints on the
+routed netlist with its parasitics, and they are marked as generated. They
+hold only plain SDC commands, so the top reads them without the sign-off
+command's installation, whose procedures the project's constraints source. A
+port budget counts from the mean clock arrival at the registers, so each input
+and output delay names a reference register clock pin (-reference_pin) whose
+arrival lies nearest that mean at both corners. The driving cell sg13g2_buf_4
+names no library and is taken from the library that the session reads.
+
+``make handoff-sdc-check`` times the routed netlist twice in each mode at
+each corner, one corner a session: once with the project's constraints, once
+with the hand-off netlist, SPEF and SDC alone. It passes when the worst setup
+and hold slack of every port agree within 5 ps and every port is constrained
+in both or in neither. ``make handoff-sdc-check-fails`` shows that it refuses
+an SDC with the spot_valid output budget removed and the spot_ready budget
+changed, and a session whose SPEF cannot be read.
+
+.. table:: Worst port slacks with the hand-off SDC and with the project's constraints (run R08)
+
+   =====  ======  ============  =========  =========  =============  =========  =========
+   mode   corner  setup port    hand-off   project    hold port      hand-off   project
+   =====  ======  ============  =========  =========  =============  =========  =========
+   func   slow    spot_ready    2.435 ns   2.436 ns   pix_data[18]   0.201 ns   0.201 ns
+   func   fast    spot_ready    3.674 ns   3.673 ns   pix_data[11]   0.052 ns   0.053 ns
+   shift  slow    scan_out[5]   23.652 ns  23.652 ns  scan_in[1]     0.494 ns   0.494 ns
+   shift  fast    scan_out[5]   25.544 ns  25.543 ns  scan_in[1]     0.148 ns   0.146 ns
+   =====  ======  ============  =========  =========  =============  =========  =========
+
+The largest difference over the 1,240 port slacks was 1.5 ps.
+
+Abstract
+--------
+
+``make abstract-check`` reads the technology LEF and the abstract in a fresh
+layout session and holds the macro to the routed block's DEF: class BLOCK,
+the die size, every pin with the same layers and rectangles, signal pins on
+their planned edges and on Metal1 to Metal5, supply pins on TopMetal1 and no
+obstruction on TopMetal2. ``make abstract-check-fails`` shows that it refuses
+an abstract with TopMetal2 blocked and pix_valid moved to the east edge.
+
+The abstract blocks the whole of TopMetal1, where the supply pins lie. The
+top reaches those pins through TopVia2 from its TopMetal2 straps.
 
 Clocks
 ======
 
-.. table:: Insertion delay of the block's trees at the slow corner
+.. table:: Insertion delay of the register trees (run R08, clock report)
 
-   ==========  ===================  ======  ==========================================
-   clock       insertion delay      skew    where the tree starts
-   ==========  ===================  ======  ==========================================
-   core_clk    2.4 to 3.0 ns        0.6 ns  north pin, delay trunk to the centre
-   pix_clk     1.6 to 2.2 ns        0.5 ns  west pin
-   tx_clk      1.6 to 2.2 ns        0.5 ns  east pin
-   ==========  ===================  ======  ==========================================
+   ==========  ======  ====================  =======  ======
+   clock       corner  min to max            mean     skew
+   ==========  ======  ====================  =======  ======
+   core_clk    slow    2.505 to 2.760 ns     2.627    0.255
+   core_clk    fast    1.088 to 1.172 ns     1.133    0.084
+   pix_clk     slow    1.931 to 1.960 ns     1.945    0.029
+   pix_clk     fast    0.821 to 0.834 ns     0.828    0.013
+   tx_clk      slow    1.938 to 1.943 ns     1.940    0.005
+   tx_clk      fast    0.820 to 0.823 ns     0.821    0.003
+   ==========  ======  ====================  =======  ======
 
-The neighbours' trees are built to these windows, so the top can balance
-core_clk, pix_clk and tx_clk to each instance's pins with the block's
-insertion delay taken as a fixed window at the slow corner. At the fast
-corner the block's insertion delays follow the cells' fast-to-slow ratio, held
-within 10% across the three trees, and the top's tree scales with the
-same cells. The absolute fast-corner delays are given with the Liberty views.
-scan_clk reaches all flops through the same trees, behind the clock
-multiplexers.
+The windows at the slow corner are 2.4 to 3.0 ns for core_clk and 1.6 to
+2.2 ns for pix_clk and tx_clk. The neighbours' trees are built to them, so
+the top can balance core_clk, pix_clk and tx_clk to each instance's pins with
+the block's insertion delay taken as a fixed window at the slow corner. At
+the fast corner the mean latencies are 0.431, 0.426 and 0.423 of the slow
+ones, within 1.8% of each other, and the top's tree scales with the same
+cells. The twelve macro clock pins of core_clk are tapped earlier, at 2.268
+to 2.404 ns (slow) and 0.975 to 1.023 ns (fast).
+
+In shift mode scan_clk reaches every flop through a trunk of its own and the
+clock multiplexers into the three trees.
+
+.. table:: Insertion delay of scan_clk in shift mode (run R08, flow's final report)
+
+   ==============  ====================  ====================
+   tree            slow                  fast
+   ==============  ====================  ====================
+   core_clk tree   4.444 to 4.698 ns     1.871 to 1.955 ns
+   pix_clk tree    4.827 to 4.856 ns     2.016 to 2.029 ns
+   tx_clk tree     4.645 to 4.651 ns     1.933 to 1.935 ns
+   ==============  ====================  ====================
+
+Power
+=====
+
+The supply pins are stripes on TopMetal1, tied inside the block to a ring on
+Metal5 and TopMetal1, to Metal5 stripes and to the Metal1 rails. The top must
+connect both pins to its grid through TopVia2 from TopMetal2 straps that cross
+the block.
+
+At the typical corner (1.2 V, 25 C) with the activity of the workload run, one
+instance takes 41.6 mW (sign-off), of which 13.4 mW are in the clocks, 33.7
+mW are internal, 7.9 mW are switching and 0.02 mW are leakage. Glitch power
+is not included.
+
+The static IR drop limit is 3% per rail, from the chip's supply pads to the
+cells, and the drops of the top's grid and the block's grid add. Fed over all
+39 TopMetal1 pin shapes of each rail with that current, the block's own drop
+is 0.073% on VDD (0.874 mV) and 0.086% on VSS (1.03 mV) (sign-off). The block
+therefore takes 2.9% of the limit on the worse rail, and the top's grid must
+keep its drop at each instance's pins within 2.91% of the supply.
 
 Resets
 ======
@@ -106,9 +200,9 @@ Resets
 At power-up core_rst_n, pix_rst_n and tx_rst_n must all be asserted, with
 core_rst_n and tx_rst_n asserted at the same time for at least one tx_clk
 period, because the spot port's output register and word position are
-cleared only while both are asserted. The resets may be released in any order once the
-clocks run. After the core reset is released, the block clears its label
-table in 515 core cycles (about 4.5 us) before pix_ready can rise.
+cleared only while both are asserted. The resets may be released in any order
+once the clocks run. After the core reset is released, the block clears its
+label table in 515 core cycles (about 4.5 us) before pix_ready can rise.
 
 Later resets of a single domain are allowed at any time, and their effects at
 the ports are given in the interface specification. The top does not need to
@@ -117,17 +211,32 @@ hold off the pixel receiver or the packer during them.
 Test mode
 =========
 
-test_mode and scan_en are static in each mode, both 0 in function and both 1
-in scan shift. scan_clk runs at 25 MHz and is shared by the four instances. The
-rules for the top are:
+test_mode and scan_en are static in each mode, both 0 in func and both 1 in
+shift. scan_clk runs at 25 MHz and is shared by the four instances. The
+sequence at the top is:
 
-* all three reset ports are asserted while test_mode changes, in either
-  direction,
-* the reset ports are held deasserted while scan_en is 1,
-* the functional state is that of reset when the resets are released after
-  leaving test mode.
+#. Assert all three reset ports.
+#. Set test_mode and scan_en to 1.
+#. Release the reset ports, and hold them deasserted while scan_en is 1.
+#. Shift the chains on scan_clk at up to 25 MHz.
+#. Assert all three reset ports, and set scan_en and test_mode to 0.
+#. Release the reset ports. The functional state is then that of reset.
 
 Each instance has eight chains, scan_in[k] to scan_out[k], with an input and
-an output budget of 12 ns of the 40 ns period. Each chain stays within one clock domain.
-pix_ready and spot_valid stay low while test_mode is 1, so the receivers and
-the packer see no transfers during test.
+an output budget of 12 ns of the 40 ns period. Each chain stays within one
+clock domain, and no chain inverts the shifted bits. pix_ready and spot_valid
+stay low while test_mode is 1, so the receivers and the packer see no
+transfers during test.
+
+.. table:: Scan chains (run R08, scan chain view)
+
+   ======  ========  ======
+   chain   domain    flops
+   ======  ========  ======
+   0 to 4  core_clk  1,726 each
+   5       core_clk  1,727
+   6       pix_clk   1,066
+   7       tx_clk    84
+   ======  ========  ======
+
+A full load therefore takes 1,727 scan_clk cycles, 69.1 us at 25 MHz.

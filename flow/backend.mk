@@ -52,21 +52,40 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 
-# hand-off views: abstract, timing views at both corners, netlist, parasitics, GDS, the constraints of both modes
-# and the scan chains
+# hand-off views: abstract, timing models of both modes at both corners, netlist, parasitics, GDS, the constraints of
+# both modes and the scan chains
 VIEWS := $(BUILD)/views
+VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN_TOP).$(mode).sdc)
+VIEW_COPIES := $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEWS)/$(DESIGN_TOP).gds
 .PHONY: views
-views: $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(VIEWS)/$(DESIGN_TOP).scan_chains.txt \
-  $(BUILD)/final.gds
-	@cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_TOP).v
-	@cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN_TOP).spef
-	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP).gds
-	@cp constraints/func.sdc $(VIEWS)/$(DESIGN_TOP).func.sdc
-	@cp constraints/shift.sdc $(VIEWS)/$(DESIGN_TOP).shift.sdc
+views: $(VIEW_MODELS) $(VIEWS)/$(DESIGN_TOP).lef $(VIEW_SDCS) $(VIEW_COPIES) $(VIEWS)/$(DESIGN_TOP).scan_chains.txt
 	@ls $(VIEWS)
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc
-	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log,VIEW_CORNER=$*)
+$(VIEW_COPIES): $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/final.%
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+
+# OpenSTA's warnings on a line of a file it reads, such as an SDC name that matched nothing
+TIMER_FILE_WARNINGS := ^Warning [0-9]+: [^ ]+ line [0-9]+,
+
+# Each mode's constraints are written as plain commands by OpenSTA, the timer of the sign-off and of the top. The
+# router's timer took as the reference of the scan port budgets a register that OpenSTA finds 25 ps after the mean
+# scan_clk arrival at the slow corner, which moved the scan port slacks of the top's timing by up to 23 ps.
+$(VIEWS)/$(DESIGN_TOP).%.sdc: $(BUILD)/final.v $(BUILD)/final.spef constraints/%.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl \
+  flow/handoff_sdc.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "timer: flow/handoff_sdc.tcl VIEW_MODE=$*"
+	@VIEW_MODE=$* sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_sdc_$*.log; rm -f $@; exit 1; }
+	@if grep -m 3 -E '$(TIMER_FILE_WARNINGS)' $(LOGS)/views_sdc_$*.log; then \
+	  echo "failed: the timer warned on a line of the constraints, see $(LOGS)/views_sdc_$*.log"; rm -f $@; exit 1; fi
+
+# one timing model a mode and corner, each in a session of its own; the func slow session also writes the abstract
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(VIEW_SDCS)
+	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_func_slow.lib ;
 
 # the chains in shift order, traced in the routed layout by the scan check's tracer, which also holds them to the
 # stitch report

@@ -192,43 +192,55 @@ proc share {area} {
   expr {100.0 * $area / $cell_area}
 }
 
-# count, area and share of standard-cell area by cause, for a set of buffers
-proc tally {label names} {
-  global causes cause_names cause_of area_of
-  set total_count 0
-  set total_area 0.0
+# count and area by cause, and in total, for a set of buffers
+proc tally {names} {
+  global causes cause_of area_of
+  set sums [dict create total {0 0.0}]
   foreach cause $causes {
-    set count 0
-    set area 0.0
-    foreach name $names {
-      if {[dict get $cause_of $name] eq $cause} {
-        incr count
-        set area [expr {$area + [dict get $area_of $name]}]
-      }
-    }
-    puts [format "hold: %-22s %-28s %6d %11.1f %7.2f" $label [dict get $cause_names $cause] $count $area [share $area]]
-    incr total_count $count
-    set total_area [expr {$total_area + $area}]
+    dict set sums $cause {0 0.0}
   }
-  puts [format "hold: %-22s %-28s %6d %11.1f %7.2f" $label total $total_count $total_area [share $total_area]]
-  return $total_area
+  foreach name $names {
+    foreach key [list [dict get $cause_of $name] total] {
+      lassign [dict get $sums $key] count area
+      dict set sums $key [list [incr count] [expr {$area + [dict get $area_of $name]}]]
+    }
+  }
+  return $sums
 }
 
-puts "hold: wires $wires, [file tail $design], standard-cell area [format %.1f $cell_area] um2"
-puts "hold: a buffer is needed at a corner when the worst hold path through it, in either mode, would miss there\
-  without its delay, and buffers in series before one endpoint spend its slack from the shortest delay up"
-puts [format "hold: %-22s %-28s %6s %11s %7s" buffers cause count "area um2" "share %"]
-set placed_area [tally "in the layout" [dict keys $cause_of]]
-puts "hold: delay cells of other repairs, not counted: $other_delay_cells"
+# one table, cause by corner: the buffers in the layout, those that each corner needs and those kept for margin alone
+set columns [list "in the layout" [tally [dict keys $cause_of]]]
 foreach corner $corners {
   set names [expr {[dict exists $needed $corner] ? [dict keys [dict get $needed $corner]] : {}}]
-  tally "needed at $corner" $names
+  lappend columns "needed at $corner" [tally $names]
 }
 set margin_only [lmap name [dict keys $cause_of] {
   if {[dict exists $needed slow $name] || [dict exists $needed fast $name]} continue
   set name
 }]
-tally "kept for margin alone" $margin_only
+lappend columns "margin alone" [tally $margin_only]
+
+puts "hold: wires $wires, [file tail $design], standard-cell area [format %.1f $cell_area] um2"
+puts "hold: a buffer is needed at a corner when the worst hold path through it, in either mode, would miss there\
+  without its delay, and buffers in series before one endpoint spend its slack from the shortest delay up"
+set header [format "hold: %-28s" ""]
+set units [format "hold: %-28s" cause]
+foreach {label sums} $columns {
+  append header [format " | %-24s" $label]
+  append units [format " | %5s %10s %7s" count "area um2" "share %"]
+}
+puts [string trimright $header]
+puts $units
+foreach cause [list {*}$causes total] {
+  set line [format "hold: %-28s" [expr {$cause eq "total" ? "total" : [dict get $cause_names $cause]}]]
+  foreach {label sums} $columns {
+    lassign [dict get $sums $cause] count area
+    append line [format " | %5d %10.1f %7.2f" $count $area [share $area]]
+  }
+  puts $line
+}
+set placed_area [lindex [dict get [lindex $columns 1] total] 1]
+puts "hold: delay cells of other repairs, not counted: $other_delay_cells"
 
 if {[info exists ::env(HOLD_LIST)]} {
   set list [open $::env(HOLD_LIST) w]

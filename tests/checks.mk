@@ -165,3 +165,114 @@ wells-fails: $(BUILD)/final.gds
 	@if [ "$$(cat $(LOGS)/wells_fails.log.status)" != 0 ] && grep -q "^wells: NW.b: " $(LOGS)/wells_fails.log; then \
 	    echo "the well check refused the abutted stack, as it must"; \
 	  else echo "the well check passed an abutted stack"; exit 1; fi
+
+# hand-off views, each read as the chip top reads it, with the open tools alone
+HANDOFF := $(CHECKS)/handoff
+HANDOFF_SCENES := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+HANDOFF_TABLES := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/project_$(scene).txt $(HANDOFF)/views_$(scene).txt)
+HANDOFF_COMPARE = python3 scripts/compare_port_slacks.py
+
+.PHONY: handoff-sdc-check handoff-sdc-check-fails abstract-check abstract-check-fails models-check models-check-fails
+
+# $(call port_table,MODE_CORNER,NETLIST,SPEF,SDC,TABLE): one timer session of one mode at one corner
+define port_table
+@mkdir -p $(HANDOFF) $(LOGS)
+@echo "timer: port slacks of $(notdir $(4)) at $(1)"
+@PORT_MODE=$(word 1,$(subst _, ,$(1))) PORT_CORNER=$(word 2,$(subst _, ,$(1))) PORT_NETLIST=$(2) PORT_SPEF=$(3) \
+  PORT_SDC=$(4) PORT_TABLE=$(5).new sta -no_init -no_splash -threads 1 -exit scripts/port_slacks.tcl \
+  > $(5:.txt=.log) 2>&1 || { tail -5 $(5:.txt=.log); rm -f $(5).new; exit 1; }
+@if grep -m 3 -E '$(TIMER_FILE_WARNINGS)' $(5:.txt=.log); then \
+  echo "failed: the timer warned on a line it read, see $(5:.txt=.log)"; rm -f $(5).new; exit 1; fi
+@mv $(5).new $(5)
+endef
+
+# the project's constraints on the routed netlist, as the sign-off reads them
+$(HANDOFF)/project_%.txt: $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc \
+  $(SIGNOFF_SDC_DIR)/sdc.tcl scripts/port_slacks.tcl
+	$(call port_table,$*,$(BUILD)/final.v,$(BUILD)/final.spef,constraints/$(word 1,$(subst _, ,$*)).sdc,$@)
+
+# the hand-off netlist, parasitics and constraints alone
+$(HANDOFF)/views_%.txt: $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEW_SDCS) scripts/port_slacks.tcl
+	$(call port_table,$*,$(VIEWS)/$(DESIGN_TOP).v,$(VIEWS)/$(DESIGN_TOP).spef,$(VIEWS)/$(DESIGN_TOP).$(word 1,$(subst _, ,$*)).sdc,$@)
+
+# every port's worst setup and hold slack in both modes at both corners within 5 ps of the project's constraints
+handoff-sdc-check: $(VIEW_SDCS) $(VIEW_COPIES)
+	@$(MAKE) --no-print-directory -s -j 8 $(HANDOFF_TABLES)
+	@cat $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/project_$(scene).txt) > $(HANDOFF)/project.txt
+	@cat $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/views_$(scene).txt) > $(HANDOFF)/views.txt
+	@mkdir -p $(REPORTS)
+	@$(HANDOFF_COMPARE) --reference $(HANDOFF)/project.txt --handoff $(HANDOFF)/views.txt --scenes "$(HANDOFF_SCENES)" \
+	  > $(REPORTS)/handoff_sdc.txt; status=$$?; cat $(REPORTS)/handoff_sdc.txt; test $$status -eq 0
+
+# the check must refuse a hand-off SDC without the spot_valid output budget and with the spot_ready budget at 3.1 ns,
+# and fail when the parasitics cannot be read
+handoff-sdc-check-fails: $(HANDOFF)/project_func_slow.txt $(VIEW_SDCS) $(VIEW_COPIES)
+	@sed -e '/^set_output_delay 3.6000 .* -max .*\[get_ports {spot_valid}\]$$/d' \
+	  -e 's/^set_input_delay 3.2000 \(.* -max .*\[get_ports {spot_ready}\]\)$$/set_input_delay 3.1000 \1/' \
+	  $(VIEWS)/$(DESIGN_TOP).func.sdc > $(HANDOFF)/edited_budgets.sdc
+	@test "$$(diff $(VIEWS)/$(DESIGN_TOP).func.sdc $(HANDOFF)/edited_budgets.sdc | grep -c '^[<>]')" = 3 \
+	  || { echo "the edit did not remove one budget and change another"; exit 1; }
+	$(call port_table,func_slow,$(VIEWS)/$(DESIGN_TOP).v,$(VIEWS)/$(DESIGN_TOP).spef,$(HANDOFF)/edited_budgets.sdc,$(HANDOFF)/edited_func_slow.txt)
+	@$(HANDOFF_COMPARE) --reference $(HANDOFF)/project_func_slow.txt --handoff $(HANDOFF)/edited_func_slow.txt \
+	  --scenes func_slow > $(LOGS)/handoff_sdc_fails.log; status=$$?; grep "FAIL\|spot_" $(LOGS)/handoff_sdc_fails.log; \
+	  if [ $$status -eq 1 ] && grep -q "spot_valid setup: unconstrained" $(LOGS)/handoff_sdc_fails.log \
+	    && grep -q "spot_ready setup: " $(LOGS)/handoff_sdc_fails.log; then \
+	    echo "the hand-off check refused the edited budgets, as it must"; \
+	  else echo "the hand-off check passed edited budgets"; exit 1; fi
+	@rm -f $(HANDOFF)/unread.txt; \
+	  PORT_MODE=func PORT_CORNER=slow PORT_NETLIST=$(VIEWS)/$(DESIGN_TOP).v PORT_SPEF=$(HANDOFF)/missing.spef \
+	  PORT_SDC=$(VIEWS)/$(DESIGN_TOP).func.sdc PORT_TABLE=$(HANDOFF)/unread.txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/port_slacks.tcl > $(LOGS)/handoff_sdc_unread.log 2>&1; \
+	  if [ $$? -ne 0 ] && [ ! -e $(HANDOFF)/unread.txt ]; then tail -1 $(LOGS)/handoff_sdc_unread.log; \
+	    echo "the hand-off check failed on parasitics it could not read, as it must"; \
+	  else echo "the hand-off check ran without its parasitics"; exit 1; fi
+
+# $(call abstract_check,LEF,LOG) writes the exit status to LOG.status
+define abstract_check
+@mkdir -p $(LOGS)
+@echo "openroad: scripts/check_abstract.tcl on $(notdir $(1))"
+@DESIGN_TOP=$(DESIGN_TOP) ABSTRACT_LEF=$(1) ROUTED_DEF=$(BUILD)/final.def CELL_LEFS="$(SC_LEF) $(MACRO_LEFS)" \
+  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl > $(2) 2>&1; echo $$? > $(2).status
+@grep "^abstract:" $(2) || tail -5 $(2)
+endef
+
+# the abstract read as a macro in a fresh layout session, its pins where the routed block has them, on their
+# planned edges and layers, and nothing on TopMetal2
+abstract-check: $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/final.def scripts/check_abstract.tcl
+	$(call abstract_check,$(VIEWS)/$(DESIGN_TOP).lef,$(LOGS)/abstract_check.log)
+	@test "$$(cat $(LOGS)/abstract_check.log.status)" = 0 && grep -q "^abstract: PASS $(DESIGN_TOP).lef" $(LOGS)/abstract_check.log
+
+# the check must refuse an abstract that blocks TopMetal2 in place of TopMetal1 and has pix_valid on the east edge
+abstract-check-fails: $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/final.def scripts/check_abstract.tcl
+	@mkdir -p $(CHECKS)
+	@sed -e 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' \
+	  -e '/^  PIN pix_valid$$/,/^  END pix_valid$$/ s/^\( *RECT  \)0 \([0-9.]*\) 0.72 /\12822.16 \2 2822.88 /' \
+	  $(VIEWS)/$(DESIGN_TOP).lef > $(CHECKS)/edited_abstract.lef
+	$(call abstract_check,$(CHECKS)/edited_abstract.lef,$(LOGS)/abstract_check_fails.log)
+	@if [ "$$(cat $(LOGS)/abstract_check_fails.log.status)" = 1 ] \
+	    && [ "$$(grep -c '^abstract: FAIL \(free layer\|pin shapes\|pin sides\):' $(LOGS)/abstract_check_fails.log)" = 3 ] \
+	    && [ "$$(grep -c '^abstract: FAIL [a-z ]*:' $(LOGS)/abstract_check_fails.log)" = 3 ]; then \
+	    echo "the abstract check refused the blocked TopMetal2 and the moved pin, as it must"; \
+	  else echo "the abstract check did not refuse the edited abstract"; exit 1; fi
+
+# one timer session on a top of four instances, of the model $$model in $$mode at $$corner, logged to $$log; it
+# leaves the status in $$status
+MODEL_CHECK = mkdir -p $(HANDOFF) $(LOGS); \
+  DESIGN_TOP=$(DESIGN_TOP) MODEL_MODE=$$mode MODEL_LIB=$$model MODEL_WRAPPER=$(HANDOFF)/chip_$${mode}_$${corner}.v \
+  CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$(if [ $$corner = slow ]; then echo slow_1p08V_125C; else echo fast_1p32V_m40C; fi).lib \
+  sta -no_init -no_splash -threads 1 -exit scripts/check_models.tcl > $$log 2>&1 \
+  && ! grep -q -E '$(TIMER_FILE_WARNINGS)' $$log; status=$$?; grep "^models:" $$log || tail -5 $$log
+
+# each timing model on a top of four instances: every port of its mode timed for setup and hold
+models-check: $(VIEW_MODELS) scripts/check_models.tcl
+	@failed=0; for mode in $(MODES); do for corner in slow fast; do \
+	  model=$(VIEWS)/$(DESIGN_TOP)_$${mode}_$${corner}.lib; log=$(LOGS)/models_$${mode}_$${corner}.log; \
+	  $(MODEL_CHECK); [ $$status -eq 0 ] || failed=1; \
+	done; done; test $$failed -eq 0
+
+# the check must refuse the func model where the top times the scan ports in shift
+models-check-fails: $(VIEWS)/$(DESIGN_TOP)_func_slow.lib scripts/check_models.tcl
+	@mode=shift; corner=slow; model=$(VIEWS)/$(DESIGN_TOP)_func_slow.lib; log=$(LOGS)/models_fails.log; \
+	  $(MODEL_CHECK); if [ $$status -ne 0 ] && grep -q "^models: FAIL .* 128 of 128 port checks of shift" $$log; then \
+	    echo "the model check refused the func model in shift, as it must"; \
+	  else echo "the model check passed the func model in shift"; exit 1; fi
