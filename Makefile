@@ -212,7 +212,8 @@ include flow/backend.mk
 # the whole sign-off from the committed files: the command's run, then the project's own checks
 OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
   hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails saturation-fold-run \
-  saturation-fold-run-fails
+  saturation-fold-run-fails handoff-sdc-check handoff-sdc-check-fails abstract-check abstract-check-fails models-check \
+  models-check-fails
 
 # $(call run_steps,LABEL,TARGETS): every target in turn, then one closing line of passes and failures
 define run_steps
