@@ -1,0 +1,44 @@
+Mutant survivors of R07 and R08
+===============================
+
+The sign-off's mutant group drew 30 mutants from the whole RTL in R07 and R08
+and caught 26 (86.7%, the limit is 85%), and 20 of 20 in control logic. The
+four survivors were applied by hand to a scratch copy of the frozen RTL
+(bc58e4e) and run through every run of the testbench in the simulator. All
+runs passed, and reading the logic around each one shows why no port can
+tell them apart from the RTL under the interface's rules. The group was run
+again alone on the same RTL with the reset phase run added to the testbench
+(``signoff run --only mutants -j 4``, 364 s) and gave the same four.
+
+.. table:: Survivors
+
+   ===  ===================================================  ====================================================================
+   #    change                                               why no port can show it
+   ===  ===================================================  ====================================================================
+   1    ``u_flush.sweep_back`` never reset (spot_flush,      The register follows ``sweep_sent`` on every edge, in reset too.
+        line 276)                                            ``sweep_sent`` is reset, and the reset synchronizer holds the core
+                                                             reset for at least two core edges after the port releases, so
+                                                             ``sweep_back`` is 0 before the first edge out of reset, as in
+                                                             the RTL.
+   14   bit 15 of ``u_union_find.write_data`` inverted at    Bit 15 is an unused zero bit of the flush's copy of the parent
+        A_DIN of ``u_parent1``                               table. The flush reads only the parent, live bit and link tag,
+                                                             and forwarded data does not come from the pin.
+   15   A1 of the pix write side's reset bypass mux stuck    In test mode the pix write side then ignores its reset. It cannot
+        at 1 (``u_pixel_fifo.u_write_reset_sync``)           write, since pix_ready is held low in test mode, the read side is
+                                                             in reset whenever this matters, and the interface asserts every
+                                                             reset while test_mode falls, which resets the write side through
+                                                             the functional path.
+   26   ``list_ok`` stuck at 1 in ``f_valid <= list_ok ?     F would take N at a frame start that must not link. Every such
+        n_valid : '0`` (label_resolver, line 412)            frame start follows a core reset or a frame end that cancels the
+                                                             loader (series end, abort, fewer than 256 rows), which clears N
+                                                             one cycle after the frame end and before the frame start, so N
+                                                             is already empty.
+   ===  ===================================================  ====================================================================
+
+Mutant 1 is read as the register losing its reset. A register that held its
+value through reset instead would start from x in a four-state run and fail
+every run.
+
+No test was added for these four, since none can fail on them. The draw
+depends on the RTL, so the closing sign-off run draws a new set, and its
+survivors are listed in that run's record.
