@@ -70,8 +70,9 @@ The words of a record are presented in order, word 0 first, and records never
 interleave. A record is started only when all four words are in the block.
 While spot_ready is high, the next word of a record is presented at the edge
 that takes the previous one, so a record has no idle cycle inside it, except
-when a reset cuts it. spot_valid does not rise while the tx or the core domain
-is in reset, and it is held low while test_mode is 1.
+when a reset cuts it. spot_valid does not rise from the time a reset of tx or
+core has reached the output FIFO's tx side until both domains are out of reset
+(see Resets), and it is held low while test_mode is 1.
 
 Pixel stream
 ============
@@ -126,8 +127,9 @@ Configuration
    =======  ======  =======================  ===========
 
 A configuration takes effect at the next frame header and holds for that
-frame and its flush. A configuration packet cut by a pix reset before its
-payload beat is dropped. When several configuration packets precede a frame
+frame and its flush. A configuration packet cut by a pix reset before the
+block has taken its payload beat is dropped, and one whose payload beat was
+taken applies in full. When several configuration packets precede a frame
 header, the last one applies in full. A longest span of 0 is taken as 1, and
 the trailer then shows 1. The values after reset apply until the first
 configuration packet after a core reset. A pix or tx reset leaves the configuration as it was.
@@ -270,8 +272,12 @@ Record order
 Resets
 ======
 
-No port takes a transfer while the logic behind it is in reset. A reset of
-one domain alone has these effects at the ports.
+pix_ready falls as pix_rst_n or core_rst_n is asserted. The spot port goes
+on for a few tx_clk edges after a reset of tx or core is asserted, until the
+reset has reached the output FIFO's tx side, and from then on loads no word
+from the FIFO until both domains are out of reset (specification, section
+Clocks, resets and modes, for the edges). A reset of one domain alone has
+these effects at the ports.
 
 .. list-table:: Reset of one domain
    :header-rows: 1
@@ -282,38 +288,45 @@ one domain alone has these effects at the ports.
      - spot port
      - records
    * - pix_rst_n
-     - pix_ready is low. Beats in the input FIFO are lost.
+     - pix_ready is low. Beats in the input FIFO are lost, except those
+       that the core takes before the reset has reached its side.
      - Unchanged.
      - The frame in progress is aborted and flushed with end kind 2. Between
        frames the series ends and the held frame is flushed with end kind 1.
    * - core_rst_n
      - pix_ready is low until the clear after the release has ended.
-     - A presented word stays. Words not yet presented are lost, and a cut
-       record is completed with fillers.
+     - A presented word stays. Words loaded before the reset has reached the
+       tx side are real, the rest of the FIFO is lost, and a cut record is
+       completed with fillers.
      - Open spots, queued records and the frame in progress are lost with no
        trailer. The configuration returns to its reset values.
    * - tx_rst_n
      - Unchanged.
-     - A presented word stays. Words not yet presented are lost, and a cut
-       record is completed with fillers.
-     - The records in the output FIFO are lost. Later records wait until both
-       domains are out of reset.
+     - A presented word stays. Words loaded before the reset has reached the
+       tx side are real, the rest of the FIFO is lost, and a cut record is
+       completed with fillers.
+     - The records in the output FIFO are lost, and so are those that it
+       takes before the reset has reached the core. Later records wait until
+       both domains are out of reset.
 
 After a release:
 
 * pix_ready is low at the first pix_clk edge after the release of pix_rst_n
-  or core_rst_n, and after a core reset it stays low until the 512-cycle
-  clear of the label table has ended and crossed into pix_clk. A beat offered
-  in the first cycle after the release waits until pix_ready is high.
+  or core_rst_n. After a pix reset it rises once the input FIFO's two sides
+  have completed their clear handshake, and after a core reset it stays low
+  until the 512-cycle clear of the label table has ended and crossed into
+  pix_clk. A beat offered in the first cycle after the release waits until
+  pix_ready is high.
 * spot_valid does not rise at the first tx_clk edge after either release. A
   word that stayed presented through a reset can be taken at any edge, the
   first one after the release included. Fillers of a cut record are presented
-  once both tx and core are out of reset, and the next record follows them.
+  once both tx and core are out of reset and the output FIFO's clear
+  handshake has ended, and the next record follows them.
 
 A reset of tx alone loses the records in the output FIFO, at most four
 including the cut record, since a record keeps its slot until its last word
-is presented. The words of a cut record taken before the reset and the word
-presented at it are real. The trailer's spot record count includes records
+is presented. The words of a cut record presented before the reset has
+reached the tx side are real. The trailer's spot record count includes records
 lost this way.
 
 The output register, spot_valid and the word position are cleared only while

@@ -68,14 +68,33 @@ side and storage run on pix_clk and its read side on core_clk, with Gray
 pointers passed through two-flop synchronizers. Each entry is written through
 a clock gate of its own, which replaces the write multiplexers. pix_ready comes
 from a register that looks one write ahead. It is high when an entry will be
-free, both sides are out of reset and the core has finished its parent table
-clear after reset (core_ready, synchronized into pix_clk), and it is forced
-low while test_mode is 1.
+free, both sides are out of reset, the read side has answered the last clear
+request and withdrawn its answer, and the core has finished its parent table
+clear after reset (core_ready, synchronized into pix_clk). It is forced low
+while test_mode is 1.
+
+The write side is reset asynchronously by pix_rst_n and by core_rst_n, so
+pix_ready falls as either is asserted. The read side is reset asynchronously
+by core_rst_n alone, together with the parser. A pix reset reaches the read
+side only as a clear request. The request register is set by the write side's
+reset and crosses into core_clk through a two-flop synchronizer. While the
+synchronized request is high, the read side holds its pointer at 0, drops
+beat_valid and loads no beat, all at core_clk edges, so the parser sees each
+beat whole or not at all. The read side then answers through a register that
+crosses back into pix_clk. The write side drops the request when it sees the
+answer and writes no beat until the answer has fallen again, so the read side
+is always cleared before the first beat after the reset is written.
+
+The write pointer falls to 0 at the instant the request rises. On the read
+side the pointer passes a third register after its synchronizer, so the
+request arrives no later than the pointer's jump and a pointer caught between
+two values is never used.
 
 A reset of either domain empties the FIFO on both sides. The first beat
 written after such a reset carries the mark. After a pix reset the parser
 reads the mark as a break in the stream, and after a core reset the parser is
-already hunting.
+already hunting. The edges at which the FIFO empties and pix_ready rises are
+given under `Clocks, resets and modes`_.
 
 .. table:: Input FIFO state
 
@@ -87,7 +106,11 @@ already hunting.
    read pointer        5       core      Gray count
    ready register      1       pix       pix_ready before the test mode gate
    mark pending        1       pix       set by reset, cleared by the first write
+   clear request       1       pix       set by reset, dropped when the answer is seen
+   clear answer        1       core      high while the read side is cleared
    pointer copies      5, 5    both      each pointer synchronized into the other domain
+   pointer stage       5       core      write pointer copy, one register later
+   handshake copies    1, 1    both      request and answer, each in the other domain
    core ready copy     1       pix       core_ready synchronized into pix_clk
    ==================  ======  ========  ==============================================
 
@@ -104,6 +127,17 @@ A configuration packet loads the pending configuration. At the next frame
 header the pending values are copied into the frame start, which carries them
 through the pipeline, so all units and the flush of a frame use the values
 that the frame was processed with.
+
+A configuration payload is a single beat, and all 42 bits of the pending
+configuration are loaded from it at one core_clk edge. The input FIFO drops
+a beat only at a core_clk edge, so after a pix reset the pending configuration
+is wholly old or wholly new, whatever beat the reset cuts. A payload beat that
+the parser took before the FIFO's read side was cleared is loaded in full. A
+configuration packet whose payload beat had not been taken by then is
+dropped, because the parser meets the marked beat while it waits for the
+payload and hunts. A core
+reset returns the pending configuration to its reset values together with the
+rest of the parser.
 
 The parser holds the end of frame f until the next frame or end-of-series
 header, because only that header shows whether the series continues. A frame
@@ -432,12 +466,32 @@ record leaves without gaps while spot_ready is high.
 spot_valid and spot_data come from the output register, and a 2-bit word
 position tells which word of the record is presented.
 
-The output register, spot_valid and the word position are reset only while
-tx_rst_n and core_rst_n are both asserted, with a synchronized release. A
-reset of tx or core alone empties the slots on both sides and holds the write
-side not ready, so later records wait in the flush's queue. A presented word
-stays until it is taken, and a record cut by the reset is completed with
-aborted words once both domains are out of reset.
+The tx side, the output register, spot_valid and the word position are reset
+asynchronously only while tx_rst_n and core_rst_n are both asserted, with a
+synchronized release. The write side is reset asynchronously by core_rst_n
+alone, together with the flush. A reset of one side alone reaches the tx side
+only as a clear request from the write side, so no lone reset edge reaches the
+output register or its load.
+
+The request register in core_clk is set by the write side's reset and by a
+tx reset. tx_rst_n reaches core_clk through a reset synchronizer, which
+stretches a short pulse until two core_clk edges after its release, followed
+by a two-flop synchronizer, so the write side sees a tx reset as a level at
+core_clk edges. While the request is high, the write side holds its pointer at
+0 and rec_ready low, so later records wait in the flush's queue. The request
+crosses into tx_clk through a two-flop synchronizer. While the synchronized
+request is high, the tx side holds its pointer at 0, closes the open record
+and loads no word, all at tx_clk edges. It then answers through a register
+that crosses back into core_clk. The write side drops the request once it sees
+the answer and the tx reset has ended, and stores no record until the answer
+has fallen again. As at the input FIFO, the write pointer passes a third
+register after its synchronizer in tx_clk, since a core reset moves it to 0 at
+the instant the request rises.
+
+A presented word stays until it is taken. A record cut by the clear is
+completed with aborted words once the request has fallen, which is after both
+domains are out of reset. The edges at which the FIFO stops and resumes are
+given under `Clocks, resets and modes`_.
 
 .. table:: Output FIFO state
 
@@ -448,9 +502,14 @@ aborted words once both domains are out of reset.
    write count          3         core side, with its Gray copy and rec_ready
    read count           3         tx side, with its Gray copy
    pointer copies       3, 3      each pointer synchronized into the other domain
+   pointer stage        3         write pointer copy in tx_clk, one register later
    output register      64, 1     spot_data and spot_valid
    word position        2         word of the record presented
    record open          1         a record has been started
+   clear request        1         core side, set by a reset of either side
+   clear answer         1         tx side, high while the tx side is cleared
+   handshake copies     1, 1      request and answer, each in the other domain
+   tx reset level       2, 2      tx_rst_n stretched and synchronized into core_clk
    ===================  ========  ====================================================
 
 Label life cycle
@@ -697,37 +756,74 @@ clock passes a ``clock_mux`` that selects scan_clk when test_mode is 1.
 
 Each domain has an active-low reset port, asserted asynchronously and
 released through a ``reset_sync`` in that domain. A reset of one domain
-alone does the following.
+reaches the registers of another only through synchronizers that raise a
+FIFO's clear request (see `Input FIFO`_ and `Output FIFO`_). The one exception
+is the input FIFO's write side, which core_rst_n resets so that pix_ready
+falls at once. All registers of that side are reset together, and a storage
+entry written at the assertion is never read, since both pointers restart at
+0. A reset of one domain alone does the following.
 
 .. table:: Reset of one domain
 
    ===========  ==============================================================================
    reset        effect
    ===========  ==============================================================================
-   pix_rst_n    Input FIFO emptied on both sides. The next beat written is marked, so the
-                parser aborts the frame in progress (or ends the series between frames) and
-                hunts. Labeling, open spots and the output are kept, and the flush closes
-                every open spot (end kind 2, or 1 between frames).
+   pix_rst_n    Input FIFO emptied on both sides, the read side through a clear request.
+                The next beat written is marked, so the parser aborts the frame in progress
+                (or ends the series between frames) and hunts. Labeling, open spots and the
+                output are kept, and the flush closes every open spot (end kind 2, or 1
+                between frames).
    core_rst_n   All core state cleared, open spots lost without a flush. Both FIFOs emptied
-                on both sides. pix_ready stays low until the 512-cycle clear has ended. A
-                presented spot word stays, and a cut record is completed with aborted words.
-   tx_rst_n     Output FIFO emptied on both sides, so the records in it are lost, and later
-                records wait in the flush's queue until both sides are out of reset. A
-                presented spot word stays, and a cut record is completed with aborted words.
-                Input and labeling continue.
+                on both sides, the output FIFO's tx side through a clear request. pix_ready
+                stays low until the 512-cycle clear has ended. A presented spot word stays,
+                and a cut record is completed with aborted words.
+   tx_rst_n     Output FIFO emptied on both sides through a clear request, so the records
+                in it are lost, and later records wait in the flush's queue until both sides
+                are out of reset. A presented spot word stays, and a cut record is completed
+                with aborted words. Input and labeling continue.
    ===========  ==============================================================================
 
 The output register, spot_valid and the word position are cleared only when
 tx_rst_n and core_rst_n are asserted together, which power-up must do.
 
-Two reset-domain crossings remain open. A pix reset alone clears the read
-side of the input FIFO asynchronously while the parser runs, so the beat
-taken at that edge can be wrong. Inside a frame the mark aborts the frame
-anyway, but a configuration payload taken at that edge can be half loaded. On
-the spot side a tx or core reset asserted within the setup window of a
-tx_clk edge that loads a word can be seen by some output flops and not by
-others. Removing either needs a synchronous assertion on the read side with a
-handshake to the write side.
+No clock needs to run while a reset is asserted. Each side of a FIFO clears at
+the edges of its own clock, after the release if that clock was stopped, and
+the handshake holds the other side until it has.
+
+The table below counts edges from the assertion or the release of the reset
+port, with every synchronizer settling at its first edge, as in simulation. A
+synchronizer whose first stage settles one edge late delays the event by one
+edge of its clock. The figures after a release hold for a reset held for at
+least 50 ns, and a shorter reset can delay them.
+
+.. table:: Reset timing
+
+   ===========  ======================================  ======================================
+   reset        after the assertion                     after the release
+   ===========  ======================================  ======================================
+   pix_rst_n    pix_ready low at once. The parser can   pix_ready high at the tenth pix_clk
+                take beats that were in the input FIFO  edge, the first that can take a beat.
+                at the first three core_clk edges, and
+                after the third the read side is empty.
+   core_rst_n   pix_ready and rec_ready low at once.    pix_ready high once the 512-cycle
+                The tx side can load words from its     clear has crossed into pix_clk.
+                slots at the first two tx_clk edges,    rec_ready high at the eleventh core_clk
+                and loads none from the third.          edge. The first filler of a cut record
+                                                        is loaded at the seventh to ninth
+                                                        tx_clk edge.
+   tx_rst_n     The write side can store records at     rec_ready high at the eleventh core_clk
+                the first three core_clk edges and      edge. The first filler of a cut record
+                raises the clear request at the third.  is loaded at the seventh to ninth
+                The tx side can load words from its     tx_clk edge.
+                slots up to the second tx_clk edge
+                after that core_clk edge, and loads
+                none after it.
+   ===========  ======================================  ======================================
+
+Words that the tx side loads after the assertion are real words of the record
+in progress, or of the next record in its slots, and a record started then is
+cut at the clear and completed with aborted words. Records stored or left in
+the slots when the FIFO clears are lost.
 
 Two modes are timed. In ``func`` test_mode and scan_en are 0 and the three
 functional clocks run. In ``shift`` both are 1 and scan_clk alone clocks

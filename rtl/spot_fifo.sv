@@ -25,36 +25,43 @@ module spot_fifo (
     return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
   endfunction
 
-  // a reset of either domain empties both sides at the same instant
-  logic either_rst_n;
+  // the write side is reset by the core alone and the tx side only by both resets together. a reset of one side
+  // reaches the tx side as a clear request from the write side, so no lone reset edge reaches the output register
   logic both_rst_n;
   logic write_rst_n;
   logic read_rst_n;
-  logic output_rst_n;
+  logic tx_reset_held_n;
+  logic tx_out_of_reset;
 
-  assign either_rst_n = core_rst_n & tx_rst_n;
   assign both_rst_n = core_rst_n | tx_rst_n;
 
   reset_sync u_write_reset_sync (
     .clk(core_clk),
-    .rst_n_in(either_rst_n),
+    .rst_n_in(core_rst_n),
     .test_mode(test_mode),
     .rst_n_out(write_rst_n)
   );
 
   reset_sync u_read_reset_sync (
     .clk(tx_clk),
-    .rst_n_in(either_rst_n),
+    .rst_n_in(both_rst_n),
     .test_mode(test_mode),
     .rst_n_out(read_rst_n)
   );
 
-  // the output register outlives a reset of one side, so a cut record can be finished
-  reset_sync u_output_reset_sync (
-    .clk(tx_clk),
-    .rst_n_in(both_rst_n),
+  // a tx reset reaches the write side as a level in core_clk, stretched so that a short pulse is not missed
+  reset_sync u_tx_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(tx_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(output_rst_n)
+    .rst_n_out(tx_reset_held_n)
+  );
+
+  sync_cell u_tx_reset_level_sync (
+    .clk(core_clk),
+    .rst_n(write_rst_n),
+    .d(tx_reset_held_n),
+    .q(tx_out_of_reset)
   );
 
   // write side
@@ -66,6 +73,9 @@ module spot_fifo (
   logic [2:0] read_count_seen;
   logic store;
   logic full_next;
+  logic clear_request;
+  logic clear_done;
+  logic clear_done_seen;
 
   sync_cell #(.WIDTH(3)) u_read_pointer_sync (
     .clk(core_clk),
@@ -74,20 +84,42 @@ module spot_fifo (
     .q(read_gray_seen)
   );
 
+  sync_cell u_clear_done_sync (
+    .clk(core_clk),
+    .rst_n(write_rst_n),
+    .d(clear_done),
+    .q(clear_done_seen)
+  );
+
   assign store = rec_valid & rec_ready;
   assign write_count_next = write_count + {2'd0, store};
   assign read_count_seen = from_gray(read_gray_seen);
   assign full_next = (write_count_next[2] != read_count_seen[2]) && (write_count_next[1:0] == read_count_seen[1:0]);
+
+  // a reset of either side asks the tx side to clear, and no record is stored until its answer has come and gone
+  always_ff @(posedge core_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      clear_request <= 1'b1;
+    end else if (!tx_out_of_reset) begin
+      clear_request <= 1'b1;
+    end else if (clear_done_seen) begin
+      clear_request <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_count <= '0;
       write_gray <= '0;
       rec_ready <= 1'b0;
+    end else if (clear_request) begin
+      write_count <= '0;
+      write_gray <= '0;
+      rec_ready <= 1'b0;
     end else begin
       write_count <= write_count_next;
       write_gray <= to_gray(write_count_next);
-      rec_ready <= ~full_next;
+      rec_ready <= ~full_next & tx_out_of_reset & ~clear_done_seen;
     end
   end
 
@@ -111,8 +143,17 @@ module spot_fifo (
   // read side
   logic [2:0] read_count;
   logic [2:0] write_gray_seen;
+  logic [2:0] write_gray_held;
+  logic clear_request_seen;
   logic record_open;
   logic available;
+
+  sync_cell u_clear_request_sync (
+    .clk(tx_clk),
+    .rst_n(read_rst_n),
+    .d(clear_request),
+    .q(clear_request_seen)
+  );
 
   sync_cell #(.WIDTH(3)) u_write_pointer_sync (
     .clk(tx_clk),
@@ -121,7 +162,17 @@ module spot_fifo (
     .q(write_gray_seen)
   );
 
-  assign available = (read_gray != write_gray_seen);
+  // a core reset moves the write pointer to 0 as the clear request rises, so one more stage here lets the request
+  // arrive no later than the jump and a pointer caught half way is never read
+  always_ff @(posedge tx_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_held <= '0;
+    end else begin
+      write_gray_held <= write_gray_seen;
+    end
+  end
+
+  assign available = (read_gray != write_gray_held);
 
   // output register and word position
   logic valid_reg;
@@ -139,8 +190,8 @@ module spot_fifo (
   assign from_fifo = available & ((word_position == 2'd0) | record_open);
   assign output_free = ~valid_reg | spot_ready;
 
-  // read_rst_n stops new words while either side is in reset
-  assign load = output_free & read_rst_n & (filler | from_fifo);
+  // no word is loaded while the tx side clears, and fillers wait until the request is withdrawn
+  assign load = output_free & ~clear_request_seen & (filler | from_fifo);
 
   assign slot_record = storage[read_count[1:0]];
   assign slot_word = slot_record[64*word_position +: 64];
@@ -150,19 +201,28 @@ module spot_fifo (
       read_count <= '0;
       read_gray <= '0;
       record_open <= 1'b0;
-    end else if (load && !filler) begin
-      if (word_position == 2'd3) begin
-        read_count <= read_count + 3'd1;
-        read_gray <= to_gray(read_count + 3'd1);
-        record_open <= 1'b0;
-      end else begin
-        record_open <= 1'b1;
+      clear_done <= 1'b0;
+    end else if (clear_request_seen) begin
+      read_count <= '0;
+      read_gray <= '0;
+      record_open <= 1'b0;
+      clear_done <= (read_gray == '0);
+    end else begin
+      clear_done <= 1'b0;
+      if (load && !filler) begin
+        if (word_position == 2'd3) begin
+          read_count <= read_count + 3'd1;
+          read_gray <= to_gray(read_count + 3'd1);
+          record_open <= 1'b0;
+        end else begin
+          record_open <= 1'b1;
+        end
       end
     end
   end
 
-  always_ff @(posedge tx_clk or negedge output_rst_n) begin
-    if (!output_rst_n) begin
+  always_ff @(posedge tx_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       valid_reg <= 1'b0;
       word_position <= '0;
       data_reg <= '0;

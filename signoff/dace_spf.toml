@@ -38,6 +38,11 @@ from = ["u_pixel_fifo.read_gray", "u_pixel_fifo.write_gray", "u_spot_fifo.read_g
 reason = "Gray-coded FIFO pointers, one bit changing at a time, and the core's ready level after the parent table clear"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.clear_request", "u_pixel_fifo.clear_done", "u_spot_fifo.clear_request", "u_spot_fifo.clear_done"]
+reason = "clear request of each FIFO's write side and the other side's answer, levels that each hold until the far side has answered"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_pixel_fifo.storage"]
 to = ["u_pixel_fifo.beat_data", "u_pixel_fifo.beat_mark"]
