@@ -16,6 +16,13 @@ fix is in the specification. The last column names the runs of the
 top-level testbench, or the flow run, that cover a finding, and reads "open"
 until that test exists.
 
+A third review examined the fold queue, which lets accumulations overtake
+queued folds, by working concrete cases through it: the frame boundary,
+denser union patterns, a flush beside a union burst, the last row of a frame
+and the record rules. Its figures came from a cycle model and were measured
+again on the RTL. Its findings FR-1 to FR-6 changed the accumulator's
+arbitration and the stated bounds in the specification.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 38 8 36 12
@@ -252,3 +259,65 @@ until that test exists.
        when tx and core resets are asserted together, and power-up asserts
        both.
      - ``resets``
+
+   * - FR-1
+     - A bar over 22 runs ends row 255 and the next frame has runs in row 0.
+       The frame end waits for the bar's folds, and row 0 waits behind it,
+       so the link stalls (76 cycles at 24 runs), although the pair bound
+       holds.
+     - serious
+     - The wait is kept, since a run of the next frame that overtook a fold
+       could build a piece of more than L frames. The frame boundary has its
+       own bound, a bar over at most 4 runs in row 255, measured stall-free
+       with 24 runs in row 0.
+     - open
+
+   * - FR-2
+     - A pair of rows is not the densest pattern. Three zones, with runs and
+       a bar in every row, leave most of a bar's folds queued when the next
+       bar starts, and stall the link from 14 runs a row (48 cycles).
+     - serious
+     - The bound is derived per row from the folds still queued when a bar
+       starts, with a budget of accumulations, folds and emitter reads. The
+       three-zone pattern is stall-free up to 13 runs a row, measured.
+     - ``dense``
+
+   * - FR-3
+     - Back-to-back folds and accumulations take every moment macro cycle,
+       so 250 records closing beside the pair pattern from the next frame's
+       row 0 took a flush of 1,152 cycles.
+     - serious
+     - A read that has waited two cycles stops new operations until it is
+       granted. The same flush takes 975 cycles. Beside a flush the pair
+       pattern is stall-free up to 18 runs.
+     - open
+
+   * - FR-4
+     - The flush bound counted only the folds queued at the header. A run in
+       row 255 with 47 unions gave a flush of 1,254 cycles, and a bar over 24
+       runs of row 254 one of 1,111.
+     - serious
+     - The drain is counted from the start of the last bar, and the bound is
+       stated for a last row inside the frame boundary bound (970 cycles
+       with 250 records). Both cases are named as outside it.
+     - open
+
+   * - FR-5
+     - The requirement's case of 24 runs, a bar and 24 runs is within the
+       pair bound, but at two columns apart or beyond the other bounds the
+       link still stalls, and neither document said what the block then
+       does.
+     - minor
+     - Outside the bounds pix_ready falls for a bounded time, at most six
+       cycles for each fold of a bar, and no run or record changes. The
+       item stays open against the requirement.
+     - ``overflow``
+
+   * - FR-6
+     - The outcome "a union and an accumulation on one label" still read
+       "in issue order", and the saturated-record note gave label order as
+       the only reason the sums vary.
+     - minor
+     - Both now say that an accumulation can overtake a queued fold within
+       a frame, which changes only the sums of a saturated record.
+     - ``saturation_fold``

@@ -203,8 +203,9 @@ record covers one spot from its first frame, or from the frame in which its
 last truncated piece was cut, to its last frame. A truncated piece covers
 the frames before that, at most the longest span in force when it was cut.
 The centroid is (Sx/S, Sy/S, first frame + Sf/S). In a saturated record the
-pixel count is 2\ :sup:`20` - 1 and the sums are not valid, since they depend
-on which of two folded records had the smaller label, so the testbench
+pixel count is 2\ :sup:`20` - 1 and the sums are not valid. They depend on
+which of two folded records had the smaller label, and on whether an
+accumulation overtook the fold that saturated the record, so the testbench
 compares the sums only of records with the saturated bit clear.
 
 A spot is closed at the end of the first frame of its series that does not
@@ -350,10 +351,11 @@ outcome is as follows.
    * - requests
      - outcome
    * - a union and an accumulation on one label
-     - They are applied in issue order. The fold of b into a follows all
-       earlier accumulations into b, and all later accumulations of the spot
-       go to a, so the record is that of a single accumulation of all its
-       runs.
+     - The fold of b into a follows all earlier accumulations into b, and
+       all later accumulations of the spot go to a. Within a frame an
+       accumulation into a can overtake the queued fold. The record is the
+       same as in issue order, that of a single accumulation of all its
+       runs, except for the sums of a saturated record.
    * - a read and a write of one parent address in one cycle
      - The macro returns the old entry. A find reads a union from the table
        three or more cycles after the union and takes the last four unions

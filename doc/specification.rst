@@ -187,7 +187,7 @@ fold queue of FOLD_QUEUE_DEPTH (24) label pairs of 18 bits. The accumulator
 is offered the head of the operation queue whenever that queue holds an
 entry. The head of the fold queue is offered only while the operation queue
 is empty and no run waits in the resolver, because a fold started just
-before an accumulation holds it back for three cycles. A full fold queue is
+before an accumulation holds it back for six cycles. A full fold queue is
 offered even while runs wait, so a union never waits for an accumulation
 that waits for it. A union waits only while the fold queue is full, and the
 folds of a row drain in the cycles that the accumulations leave free (see
@@ -375,9 +375,11 @@ writes it at n + 3, so one accumulation starts every two cycles. The result
 register always holds the newest write, and a read of its label takes the
 record from it instead of the macro data. A fold reads record b and, in the
 next cycle, record a, merges them, adds the frame rebase one cycle later and
-writes the result. The next operation starts three cycles after a fold. A
-fold starts four cycles after an accumulation, and never in the cycle before
-a write, which would take the cycle of its second read. The arithmetic,
+writes the result. A fold starts four cycles after an accumulation, and
+never in the cycle before a write, which would take the cycle of its second
+read. The next operation starts six cycles after a fold, because the fold
+holds both places of the piece buffer until its merge and the cycle after
+the merge is its write. The arithmetic,
 including the span cut that sends a record out as a truncated piece, is
 given under `Moment arithmetic`_.
 
@@ -387,7 +389,15 @@ buffer, so a piece never waits inside the pipeline. When the frame end marker
 reaches it, the accumulator waits until all earlier operations have been
 written and all pieces have been taken by the flush, and then reports that
 the frame is complete with the number of pieces cut since the previous
-marker. The emitter's reads take the macro cycles that no operation needs.
+marker.
+
+The emitter's reads take the macro cycles that no operation needs. A read
+that has waited two cycles stops new operations from starting until it is
+granted, which it is in the first cycle without a write or a fold's second
+read. Back-to-back folds and accumulations would otherwise take every macro
+cycle for tens of cycles, and the flush would fall behind the spot port. A
+waiting read therefore gets about one macro cycle in four, against one
+record in 3.68 core cycles at the port.
 
 The overtaking leaves every record and every truncated piece as the issue
 order makes it, for these reasons.
@@ -443,6 +453,7 @@ the spots.
    record b              256        first record of a fold, or second piece
    piece buffer          256        truncated piece waiting for the flush
    piece count           16         pieces cut since the last marker, saturating
+   emitter wait          2          cycles that the waiting read has been refused
    ====================  =========  ================================================
 
 Closure and flush
@@ -822,68 +833,99 @@ cycles of link time. The remaining cycles of each row absorb the resolver's
 unions (one a cycle), loader stalls and the single-port macros'
 read-modify-write.
 
-The accumulator starts one accumulation every two cycles and one fold every
-three, and a fold four cycles after an accumulation. With RUNS_PER_ROW = 24
-runs in a row, accumulations take 48 of the row's 117.76 cycles, which leaves
-about 59% of the moment macro cycles for folds and the emitter's reads.
+The accumulator starts one accumulation every two cycles. A fold starts
+four cycles after an accumulation, and the next operation six cycles after
+a fold. A waiting emitter read takes about one cycle in four during a flush.
+With RUNS_PER_ROW = 24 runs in a row, accumulations take 48 of the row's
+117.76 cycles.
 
 Folds come in bursts. A bar that unites k separate runs of the row above
 issues k - 1 folds in k - 1 cycles, 23 at k = 24, which take the accumulator
-about 71 cycles. The fold queue holds them, so the resolver goes on with the
+about 140 cycles. The fold queue holds them, so the resolver goes on with the
 next runs, their accumulations overtake the queued folds, and the folds
 drain in the cycles that accumulations leave free. The average demand
 is bounded, since every fold retires a root that a run allocated.
 
-The densest pattern is a pair of rows repeated: a row of k separate runs
-that each take a new label, then a bar that unites them. The accumulator's
-share of a pair is as follows.
+Two conditions bound a pattern inside a frame. The first is the budget of
+each row, accumulations at 2 cycles, folds at 6 and the emitter's reads at 1
+within 117.76 cycles, taken over the rows that a bar's folds need to drain.
+The second is the burst. Let Q be the folds still queued when a bar starts,
+those of earlier bars not yet drained in the cycles that accumulations left
+free. The bar holds the resolver k + 1 cycles, and 6 more for each fold
+beyond a full queue, that is for each of the Q + k - 1 folds beyond
+FOLD_QUEUE_DEPTH + 1. A following row of m runs p columns apart arrives in
+0.46 m p core cycles and needs 2m cycles of accumulation, so the link sees no
+backpressure while
 
-.. table:: Accumulator cycles for a pair of rows
+   (k + 1) + 6 max(0, Q + k - 1 - FOLD_QUEUE_DEPTH - 1) + 2m - 0.46 m p <= 29,
 
-   ==============================  ==========  ============  ==============
-   work                            count       cycles each   k = 24
-   ==============================  ==========  ============  ==============
-   accumulations                   k + 1       2             50
-   folds                           k - 1       3, 5 for the  71
-                                               first
-   total                                                     121 of 235.52
-   ==============================  ==========  ============  ==============
+the cycles that the 16-beat input FIFO absorbs.
 
-The total, 5k + 1 cycles, fits two row times up to k = 46. The emitter's
-reads of the previous flush take only cycles that no operation needs, one a
-record, and keep up with the spot port at 64 reads a pair. A pair uses
-5k - 1 macro cycles and leaves 236.5 - 5k free, 116 at k = 24, so the flush
-bound holds beside the pattern.
+.. table:: Densest patterns free of link backpressure
 
-The burst sets the bound. When a bar ends at the end of its row and the next
-row's runs start at its first column, the bar's unions hold the resolver for
-k + 1 cycles while those runs arrive. A row of k runs p columns apart
-arrives in k p / 4 beats, which is 0.46 k p core cycles, and needs 2k
-cycles of accumulation. The link sees no backpressure while
+   ==================  ====================  ==============  ====================
+   pattern             budget                bound           measured stalls
+   ==================  ====================  ==============  ====================
+   pair of rows        8k - 2 a pair         k = 24, p = 4   0 at k = 24
+   three zones         8k - 2 a row          k = 13, p = 4   0 at k = 13, 48 at
+                                                             k = 14, 621 at 21
+   pair beside a       8k - 2 and about 64   k = 18, p = 4   0 at k = 18, 4 at
+   250-record flush    reads a pair                          k = 20, 10 at 24
+   ==================  ====================  ==============  ====================
 
-   (k + 1) + 2k - 0.46 k p <= 29,
+In the pair pattern a row of k runs that each take a new label is followed by
+a bar that unites them, and the pairs alternate between the ends of the row.
+The bar's folds wait while the next row's runs pass and drain in the rest of
+the pair, so Q is 0 when the next bar starts, the queue holds k - 1 <=
+FOLD_QUEUE_DEPTH + 1 and the burst gives 28.8 cycles at k = 24. The budget,
+190 of 235.52 cycles at k = 24, holds with room.
 
-the cycles that the 16-beat input FIFO absorbs. The queues between the
-extractor and the accumulator hold a few items more, which is margin. The
-next row's runs keep the bar's folds waiting, so the fold queue must hold
-them all but the one that starts first, k - 1 <= FOLD_QUEUE_DEPTH + 1. Runs
-four columns apart meet both conditions up to k = 24 (28.8 cycles), so a bar
-over RUNS_PER_ROW runs is inside the bound, and one-pixel runs two columns
-apart meet them up to k = 13 (28.0 cycles).
+In the three-zone pattern every row holds k one-pixel runs four columns apart
+and a bar. Zone z covers columns 84z to 84z + 83. Row y holds its runs in zone
+y mod 3 and a bar over the runs of row y - 1 in zone (y - 1) mod 3, so each
+row has the load of a whole pair. A bar in zone 2 ends its row, and the bar
+in zone 0 of the next row starts about 40 cycles later with most of the
+first bar's folds still queued. The budget of 8k - 2 cycles a row allows
+k = 14, and the carried folds take the rest, so the measured bound is k = 13
+(102 cycles a row). It is the densest stall-free pattern inside a frame.
 
-The label pool limits how often the pattern repeats. A pair takes k new
+A flush of 250 records beside the pattern takes about 32 reads in each row
+of its eight, and each read that the accumulator grants delays an
+accumulation. Beside such a flush the pair pattern is free of backpressure up
+to k = 18, and the three-zone pattern keeps its bound.
+
+The frame boundary has a condition of its own. The frame end waits for an
+empty fold queue, and the next frame's start and every run of its row 0 wait
+behind it, so the runs of row 0 cannot overtake the folds of row 255. The wait
+is needed, since an accumulation of frame g + 1 that overtook a fold of frame
+g could build a piece of more than L frames. A bar over k runs that ends
+row 255 therefore holds the link for its unions and all its folds, and
+
+   (k + 1) + 6 (k - 1) <= 29
+
+gives k = 4 whatever row 0 of the next frame holds. The measured stall is 0
+for k = 4 with 24 runs in row 0, 4 cycles at k = 5, 7 at k = 6 and 76 at
+k = 24, and with 4 runs in row 0 still 74 at k = 24.
+
+The label pool limits how often a pattern repeats. A pair takes k new
 labels, and a label linked in frame g stays live until the sweep after frame
 g + 1, so a frame that follows an empty frame holds at most 21 pairs at
-k = 24 (504 labels). A run that unites the roots of 24 runs above and of 24
-runs of the previous frame (47 folds) issues more folds than the queue
-holds, and rows of runs closer together than the condition above allows
-arrive faster than they are accumulated. Pictures of either kind are outside
-the bound.
+k = 24 (504 labels), or 39 rows of the three-zone pattern at k = 13 (507).
 
-The testbench checks the bound with no link stall cycle allowed, on a frame
-that follows an empty frame and is followed by one. Rows 100 to 141 hold 21
-pairs of one-pixel runs four columns apart and their bars, and the pairs
-alternate between the ends of the row.
+Pictures outside these bounds are still processed exactly. A bar over more
+runs than the bounds allow, a run that unites the roots of 24 runs above and
+of 24 runs of the previous frame (47 folds), rows of runs closer together
+than the burst condition allows and the three-zone pattern above k = 13 all
+make the resolver wait, and pix_ready falls while the input FIFO is full. The
+wait lasts at most 6 cycles for each fold of one bar and ends when its
+folds have drained, so the link sees backpressure for a bounded time, and no
+run or record is lost or changed. This remains an open item against the
+requirement that the link sees no backpressure.
+
+The testbench checks the pair bound with no link stall cycle allowed, on a
+frame that follows an empty frame and is followed by one (the ``dense`` run).
+Rows 100 to 141 hold 21 pairs of one-pixel runs four columns apart and their
+bars.
 
 .. table:: Pattern at the bound, pair j = 0 to 20
 
@@ -896,8 +938,12 @@ alternate between the ends of the row.
    ==========  ==================================  ======================
 
 Each pair becomes one spot of 117 pixels, and the flush after the following
-frame sends all 21. The workload run, with about 200 spots a frame, shows no
-link stall either.
+frame sends all 21. The bench runs at the other bounds use the same frame
+order: the three-zone pattern at k = 13 in rows 100 to 139 (39 spots of 62
+pixels), and a bar over the four runs at columns 243, 247, 251 and 255 of
+row 254, from column 243 to 255 in row 255, followed in row 0 of the next
+frame by 24 one-pixel runs at columns 0, 4, ... 92. The workload run, with
+about 200 spots a frame, shows no link stall either.
 
 The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
 It reads one run and makes one parent read a cycle, so a row of m runs whose
@@ -930,21 +976,34 @@ tx cycle they take 8.03 us, or 924 core cycles. That leaves about 176 cycles
 for the last row of the frame to drain through the accumulator, the first
 record read and the crossings into and out of the core.
 
-The frame end waits for the fold queue. At most a full queue of 24 folds at
-three cycles and the two accumulations ahead of the frame end are left when
-the header arrives, which with the last write is about 82 cycles. The first
-record read and the crossings take about 42 cycles (the workload run's
-longest flush is 911 cycles for 235 records and a trailer, against 869
-cycles of words at the port), so the bound holds with 250 records and a full
-fold queue at about 1,048 cycles.
+The frame end waits for the fold queue, so the drain is counted from the
+start of the last bar, which is presented to the resolver only after the
+header that ends the frame. A bar over k runs in row 255 holds the flush for
+its k + 1 cycles of unions and k - 1 folds at 6 cycles. Within the frame
+boundary condition of `Throughput`_ (k <= 4) this adds at most about 25
+cycles to the quiet case, and the first record read and the crossings take
+about 42 cycles (the workload run's longest flush is 911 cycles for 235
+records and a trailer, against 869 cycles of words at the port). The bound
+is therefore stated for a last row inside that condition. A flush of 250
+records behind a bar over four runs in row 255 measured 970 cycles.
+
+Larger bars in the last row are outside the bound. With 250 records, a bar
+in row 255 over 24 runs of row 254 gave a flush of 1,111 cycles, and a run in row 255
+that unites 24 one-pixel roots of row 254 with 24 of the previous frame's
+row 255 (47 folds) gave 1,254 cycles.
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk, four reads and a crossing back, about 92 ns. Four
 slots in that time give a record every 23 ns against the port's 32 ns, so the
 port and not the FIFO sets the pace. Two slots would give 46 ns a record and a
-flush of about 1,330 cycles. The emitter's 250 record reads need about 540 of
-the moment macro cycles that frame f + 1 leaves free, which also fits within
-924 cycles.
+flush of about 1,330 cycles.
+
+The emitter's 250 reads compete with the next frame's operations for the
+moment macros, and the record queue and output FIFO hold only six records,
+about 22 cycles of port time. A waiting read therefore takes one macro cycle
+in about four (see `Moment accumulator`_). Without that share, 250 records
+closing at a frame end beside the pair pattern at k = 24 from row 0 of the
+next frame took 1,152 cycles. With it they take 975.
 
 Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
 pace. The workload run of the testbench measures 911 core cycles for its

@@ -115,6 +115,8 @@ module moment_accumulator
   logic pipe_empty;
   logic marker_done;
   logic emitter_grant;
+  logic [1:0] emitter_wait;
+  logic emitter_turn;
 
   // A fold reads record a in the cycle after record b, so it must not start in the cycle before a write.
   always_comb begin
@@ -132,14 +134,28 @@ module moment_accumulator
   assign credit_ok = {1'b0, piece_credits_used} + {1'b0, pieces_needed} <= 3'd2;
   assign write_load = acc_compute || fold_rebase;
   assign issue_possible = spacing_ok && credit_ok && !write_load && !second_load;
-  assign issue = op_valid && !offer_marker && issue_possible;
+  assign issue = op_valid && !offer_marker && issue_possible && !emitter_turn;
 
   assign pipe_empty = !(issued || reading || acc_compute || fold_first || fold_merge || fold_rebase || (mem_en && mem_we));
   assign marker_done = op_valid && offer_marker && pipe_empty && piece_credits_used == 2'd0;
-  assign op_ready = offer_marker ? pipe_empty && piece_credits_used == 2'd0 : issue_possible;
+  assign op_ready = offer_marker ? pipe_empty && piece_credits_used == 2'd0 : issue_possible && !emitter_turn;
 
   assign em_rd_ready = !write_load && !second_load && !issue;
   assign emitter_grant = em_rd_valid && em_rd_ready;
+
+  // A read that has waited two cycles stops new issues until it is granted. Back-to-back folds and
+  // accumulations otherwise take every macro cycle, and the flush falls behind the spot port.
+  assign emitter_turn = em_rd_valid && emitter_wait == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emitter_wait <= 2'd0;
+    end else if (!em_rd_valid || emitter_grant) begin
+      emitter_wait <= 2'd0;
+    end else if (emitter_wait != 2'd2) begin
+      emitter_wait <= emitter_wait + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
