@@ -1089,10 +1089,10 @@ that unites 24 one-pixel roots of row 254 with 24 of the previous frame's
 row 255 (47 folds) gave 1,254 cycles.
 
 Four slots keep the port busy. A slot is reused after one core write, a
-pointer crossing into tx_clk, four reads and a crossing back, about 92 ns. Four
-slots in that time give a record every 23 ns against the port's 32 ns, so the
-port and not the FIFO sets the pace. Two slots would give 46 ns a record and a
-flush of about 1,330 cycles.
+pointer crossing into tx_clk with its third register, four reads and a
+crossing back, about 100 ns. Four slots in that time give a record every 25 ns
+against the port's 32 ns, so the port and not the FIFO sets the pace. Two
+slots would give 50 ns a record and a flush of about 1,450 cycles.
 
 The emitter's 250 reads compete with the next frame's operations for the
 moment macros, and the record queue and output FIFO hold only six records,
