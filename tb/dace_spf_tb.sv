@@ -110,6 +110,7 @@ module dace_spf_tb;
   int flush_lose[$];
   bit flush_void[$];
   bit flush_timed[$];
+  int flush_bound[$];
   int flush_frame[$];
   int flush_first[$];
   logic [63:0] trailer_word[$];
@@ -163,15 +164,31 @@ module dace_spf_tb;
   real tx_edge = 0.0;
   int word_position = 0;
   logic [63:0] record[4];
-  bit cut_pending = 0;
-  int cut_low = 0;
-  int cut_high = 0;
   bit transfer_due = 0;
-  real transfer_edge = 0.0;
   real assertion_time = -1.0;
+
+  // the tx side around a reset of tx or core: loading for a few edges, stopped, then released
+  localparam int SPOT_RUNNING = 0;
+  localparam int SPOT_LOADING = 1;
+  localparam int SPOT_STOPPED = 2;
+  localparam int SPOT_RELEASED = 3;
+  localparam real RELEASE_FIGURES_NS = 50.0;
+  int spot_stage = SPOT_STOPPED;
+  real last_load_edge = 0.0;
+  real spot_assertion = 0.0;
+  bit spot_release_due = 0;
+  int spot_release_edge = 0;
+  real store_edge = 0.0;
+  bit spot_release_long = 0;
+  bit filler_due = 0;
+  int tx_edges = 0;
+  longint words_loaded = 0;
+  longint records_taken = 0;
+  bit cut_pending = 0;
+  longint cut_record = -1;
+  int cut_words = 0;
   bit cut_by_core = 0;
-  bit valid_at_assertion = 0;
-  bit assertion_seen = 0;
+  longint dropped_last = -1;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -287,6 +304,7 @@ module dace_spf_tb;
     int void_flag;
     int timed;
     int frame;
+    int bound;
     int group;
     int ahead_of;
     logic [63:0] w[4];
@@ -302,11 +320,18 @@ module dace_spf_tb;
         continue;
       end
       if (kind == "flush") begin
-        fields = $sscanf(line, "%s %d %d %d %d %d", kind, spots, lose, void_flag, timed, frame);
+        fields = $sscanf(line, "%s %d %d %d %d %d %d", kind, spots, lose, void_flag, timed, frame, bound);
+        if (fields < 7) begin
+          bound = -1;
+        end
+        else if (timed == 0) begin
+          fail($sformatf("the flush of frame %0d has a bound but is not timed", frame));
+        end
         flush_spots.push_back(spots);
         flush_lose.push_back(lose);
         flush_void.push_back(void_flag != 0);
         flush_timed.push_back(timed != 0);
+        flush_bound.push_back(bound);
         flush_frame.push_back(frame);
         flush_first.push_back(spot_used.size());
         trailer_first.push_back(trailer_word.size());
@@ -500,6 +525,14 @@ module dace_spf_tb;
         if (cycles > flush_cycles_max) begin
           flush_cycles_max = cycles;
         end
+        if (flush_bound[flush_head] >= 0) begin
+          $display("flush of frame %0d took %0d core cycles, bound %0d", flush_frame[flush_head], cycles,
+            flush_bound[flush_head]);
+          if (cycles > flush_bound[flush_head]) begin
+            fail($sformatf("the flush of frame %0d takes %0d core cycles, more than %0d", flush_frame[flush_head],
+              cycles, flush_bound[flush_head]));
+          end
+        end
       end
     end
     flush_head++;
@@ -514,17 +547,17 @@ module dace_spf_tb;
     return count;
   endfunction
 
-  // a record cut by a reset: the words presented before it are real, the rest must be fillers. A reset
-  // at the very edge that loads a word may or may not present that word, so cut_high can be one more.
-  function automatic void check_cut(input logic [63:0] words[4]);
+  // a record cut by a reset holds the words that the tx side loaded before it stopped, then fillers
+  function automatic void check_cut(input logic [63:0] words[4], input bit dropped);
     bit found;
     int count;
     count = real_words(words);
-    if (count < cut_low) begin
-      fail($sformatf("word %0d of a cut record was presented before the reset but reads as a filler", count));
+    $display("record cut after %0d real words", cut_words);
+    if (count < cut_words) begin
+      fail($sformatf("word %0d of a cut record was loaded before the clear but reads as a filler", count));
     end
-    else if (count > cut_high) begin
-      fail($sformatf("word %0d of a cut record is %016h, want the aborted filler", cut_high, words[cut_high]));
+    else if (count > cut_words) begin
+      fail($sformatf("word %0d of a cut record is %016h, want the aborted filler", cut_words, words[cut_words]));
     end
     for (int k = count; k < 4; k++) begin
       if (words[k] !== FILLER) begin
@@ -540,7 +573,7 @@ module dace_spf_tb;
       return;
     end
     found = 0;
-    if (cut_by_core && dropped_flush >= 0) begin
+    if (dropped) begin
       found = take_spot(dropped_flush, words, count);
     end
     else if (flush_head < flush_count) begin
@@ -554,21 +587,18 @@ module dace_spf_tb;
 
   function automatic void check_record(input real at);
     logic [1:0] tag;
+    longint index;
+    bit dropped;
     tag = record[0][63:62];
-    // a whole record after the reset was either never started or finished at the edge of the reset
-    if (cut_pending) begin
+    index = records_taken;
+    records_taken++;
+
+    // records that the tx side started before a core reset stopped it belong to the flush that the reset dropped
+    dropped = cut_by_core && dropped_flush >= 0 && index <= dropped_last;
+    if (cut_pending && index == cut_record) begin
       cut_pending = 0;
-      if (!(real_words(record) == 4 && (cut_high == 4 || cut_low == 0))) begin
-        check_cut(record);
-        return;
-      end
-      if (cut_high == 4 && cut_by_core && dropped_flush >= 0) begin
-        if (!take_spot(dropped_flush, record, 4)) begin
-          fail({"a record finished at the edge of a core reset matches no expected spot: ",
-            words_text(record[0], record[1], record[2], record[3])});
-        end
-        return;
-      end
+      check_cut(record, dropped);
+      return;
     end
     for (int k = 1; k < 4; k++) begin
       if (record[k][63:62] != tag) begin
@@ -576,6 +606,13 @@ module dace_spf_tb;
           words_text(record[0], record[1], record[2], record[3])));
         return;
       end
+    end
+    if (dropped && tag == TAG_SPOT) begin
+      if (!take_spot(dropped_flush, record, 4)) begin
+        fail({"a record sent across a core reset matches no spot of the dropped flush: ",
+          words_text(record[0], record[1], record[2], record[3])});
+      end
+      return;
     end
     case (tag)
       TAG_SPOT: check_spot(record);
@@ -597,35 +634,26 @@ module dace_spf_tb;
   // resets
 
   function automatic void reset_asserted(input string domain);
-    int low;
-    int high;
-    valid_at_assertion = spot_valid === 1'b1;
-    assertion_seen = 1;
     assertion_time = $realtime;
-    if ((domain == "tx" || domain == "core") && !cut_pending) begin
-      // a word counted at the last falling edge is presented until its rising edge, and at that very edge
-      // the next word may be loaded or not
-      if (transfer_due && $realtime < transfer_edge - 0.0005) begin
-        low = word_position;
-        high = word_position;
-      end
-      else if (transfer_due && $realtime < transfer_edge + 0.0005) begin
-        low = word_position;
-        high = word_position + 1;
-      end
-      else begin
-        low = word_position + (spot_valid === 1'b1 ? 1 : 0);
-        high = low;
-      end
-      if (high > 0) begin
-        cut_pending = 1;
-        cut_low = low;
-        cut_high = high;
-        cut_by_core = domain == "core";
+    if (domain == "tx" || domain == "core") begin
+      spot_assertion = $realtime;
+      spot_release_due = 0;
+      cut_by_core = domain == "core";
+      dropped_last = -1;
+      // a tx edge at the very instant of the assertion may see the reset or not, so it counts as one before it
+      if (spot_stage == SPOT_RUNNING || spot_stage == SPOT_RELEASED) begin
+        spot_stage = SPOT_LOADING;
+        if (domain == "core") begin
+          last_load_edge = edge_after("tx", $realtime, 2);
+        end
+        else begin
+          last_load_edge = edge_after("tx", edge_after("core", $realtime, 3), 2);
+        end
       end
     end
     if (domain == "core" && flush_head < flush_count && flush_void[flush_head]) begin
       dropped_flush = flush_head;
+      dropped_last = 64'h7fff_ffff_ffff_ffff;
       if (flush_timed[flush_head] && header_time.size() > 0) begin
         void'(header_time.pop_front());
       end
@@ -663,8 +691,8 @@ module dace_spf_tb;
     drive_reset(domain, 1'b1);
   endtask
 
-  // the time of rising edge number count of a clock, counted from now
-  function automatic real edge_time(input string clock, input int count);
+  // rising edge number count of a clock after a time; an edge within half a picosecond of it is not counted
+  function automatic real edge_after(input string clock, input real from, input int count);
     real period;
     real next_edge;
     case (clock)
@@ -682,10 +710,10 @@ module dace_spf_tb;
       end
       default: begin
         fail({"unknown clock ", clock});
-        return $realtime;
+        return from;
       end
     endcase
-    while (next_edge < $realtime + 0.0005) begin
+    while (next_edge < from + 0.0005) begin
       next_edge += period;
     end
     return next_edge + (count - 1) * period;
@@ -698,10 +726,12 @@ module dace_spf_tb;
 
   always @(posedge pix_clk) begin
     pix_edge = $realtime;
+    pix_edges++;
   end
 
   always @(posedge tx_clk) begin
     tx_edge = $realtime;
+    tx_edges++;
   end
 
   initial begin : phase_pulser
@@ -713,7 +743,7 @@ module dace_spf_tb;
       if (phase_from_beat && phase_clock == "core") begin
         @(posedge pix_clk);
       end
-      at = edge_time(phase_clock, phase_edge) + phase_offset_ps / 1000.0;
+      at = edge_after(phase_clock, $realtime, phase_edge) + phase_offset_ps / 1000.0;
       if (at < $realtime) begin
         fail($sformatf("a reset %0d ps from edge %0d of %s lies in the past", phase_offset_ps, phase_edge,
           phase_clock));
@@ -961,11 +991,48 @@ module dace_spf_tb;
 
   // pixel port monitor; pix_ready and the resets are steady from a falling edge to the next rising one
 
-  bit pix_was_in_reset = 1'b1;
+  int pix_edges = 0;
+  int pix_release_edge = -1;
+  bit pix_release_exact = 0;
+  real pix_assertion = 0.0;
+  real core_release = 0.0;
+  bit core_clear_seen = 0;
+
+  always @(negedge pix_rst_n) begin
+    pix_assertion = $realtime;
+    pix_release_edge = -1;
+  end
+
+  // the release figures hold for a pix reset of 50 ns or more once the core's table clear has ended
+  always @(posedge pix_rst_n) begin
+    if (core_rst_n === 1'b1) begin
+      pix_release_edge = pix_edges;
+      pix_release_exact = $realtime - pix_assertion > RELEASE_FIGURES_NS - 0.0005 && core_clear_seen;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_clear_seen = 0;
+    pix_release_edge = -1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release = $realtime;
+  end
+
+  always @(negedge pix_rst_n or negedge core_rst_n) begin
+    #0.001;
+    if (monitor_on && pix_ready !== 1'b0) begin
+      fail("pix_ready is still high after a pix or core reset is asserted");
+    end
+  end
 
   always @(negedge pix_clk) begin
     bit in_reset;
+    int release_edges;
     in_reset = pix_rst_n !== 1'b1 || core_rst_n !== 1'b1;
+    release_edges = pix_edges - pix_release_edge + 1;
+
     // a reset asserted at this very instant is judged at the next edge
     if (monitor_on && $realtime != assertion_time) begin
       if (test_mode === 1'b1 && pix_ready !== 1'b0) begin
@@ -974,18 +1041,29 @@ module dace_spf_tb;
       else if (in_reset && pix_ready !== 1'b0) begin
         fail("pix_ready is not low while the pix or core domain is in reset");
       end
-      else if (pix_was_in_reset && !in_reset && pix_ready !== 1'b0) begin
-        fail("pix_ready rises at the first pix edge after a reset ends");
+      else if (pix_ready === 1'b1 && $realtime + 8.0 < core_release + 515 * (core_edge - core_edge_before)) begin
+        fail($sformatf("pix_ready is high %0.3f ns after the core reset ends, before the 515-cycle table clear",
+          $realtime + 8.0 - core_release));
+      end
+      else if (!in_reset && pix_release_edge >= 0 && release_edges < 10 && pix_ready !== 1'b0) begin
+        fail($sformatf("pix_ready is high at pix edge %0d after the pix reset ends, before the tenth", release_edges));
+      end
+      else if (!in_reset && pix_release_edge >= 0 && release_edges == 10 && pix_release_exact && test_mode !== 1'b1
+               && pix_ready !== 1'b1) begin
+        fail("pix_ready is not high at the tenth pix edge after the pix reset ends");
       end
     end
-    pix_was_in_reset = in_reset;
+    if (!in_reset && pix_release_edge >= 0 && release_edges >= 10) begin
+      pix_release_edge = -1;
+    end
+    if (pix_ready === 1'b1 && !in_reset) begin
+      core_clear_seen = 1;
+    end
   end
 
   // spot port: checks of the presented word, the spot_ready pattern and the transfers, all at the
   // falling edge of tx_clk for the rising edge that follows
 
-  bit spot_reset_before = 1'b1;
-  bit spot_reset_two_before = 1'b1;
   bit spot_held = 0;
   bit spot_next_due = 0;
   logic spot_valid_before = 1'b0;
@@ -1054,11 +1132,59 @@ module dace_spf_tb;
     end
   endfunction
 
+  // the words loaded before the tx side stops; an open record is then cut and waits for its fillers
+  function automatic void stop_loads();
+    spot_stage = SPOT_STOPPED;
+    filler_due = words_loaded % 4 != 0;
+    if (filler_due) begin
+      cut_pending = 1;
+      cut_record = words_loaded / 4;
+      cut_words = int'(words_loaded % 4);
+    end
+    if (dropped_last >= 0) begin
+      dropped_last = (words_loaded + 3) / 4 - 1;
+    end
+  endfunction
+
+  // both resets together clear the output register and the word position
+  always @(negedge tx_rst_n or negedge core_rst_n) begin
+    if (tx_rst_n !== 1'b1 && core_rst_n !== 1'b1) begin
+      spot_stage = SPOT_STOPPED;
+      spot_assertion = $realtime;
+      spot_release_due = 0;
+      cut_pending = 0;
+      cut_record = -1;
+      filler_due = 0;
+      words_loaded = 0;
+      records_taken = 0;
+    end
+  end
+
+  always @(posedge tx_rst_n or posedge core_rst_n) begin
+    if (tx_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+      spot_release_due = 1;
+      spot_release_edge = tx_edges;
+      spot_release_long = $realtime - spot_assertion > RELEASE_FIGURES_NS - 0.0005;
+      store_edge = edge_after("core", $realtime, 11);
+    end
+  end
+
   always @(negedge tx_clk) begin
     bit in_reset;
     bit both_in_reset;
+    bit loaded;
+    bit output_free;
+    int release_edges;
     in_reset = tx_rst_n !== 1'b1 || core_rst_n !== 1'b1;
     both_in_reset = tx_rst_n !== 1'b1 && core_rst_n !== 1'b1;
+
+    // a word loaded at the rising edge just passed
+    output_free = spot_valid_before !== 1'b1 || transfer_due;
+    loaded = test_mode !== 1'b1 && !spot_test_before && spot_valid === 1'b1 && output_free;
+    if (spot_stage == SPOT_LOADING && tx_edge > last_load_edge + 0.0005) begin
+      stop_loads();
+    end
+    release_edges = tx_edges - spot_release_edge;
 
     // presented word and spot_valid; a reset asserted at this very instant is judged at the next edge
     if (monitor_on && $realtime != assertion_time) begin
@@ -1073,20 +1199,43 @@ module dace_spf_tb;
           fail($sformatf("spot_data changed from %016h to %016h before it was taken", spot_data_before, spot_data));
         end
       end
-      if (spot_valid_before !== 1'b1 && spot_valid === 1'b1) begin
-        if (spot_reset_before) begin
-          fail("spot_valid rises while the tx or core domain is in reset");
-        end
-        else if (spot_reset_two_before) begin
-          fail("spot_valid rises at the first tx edge after a reset ends");
-        end
-      end
-      if (assertion_seen && !valid_at_assertion && spot_valid === 1'b1) begin
-        fail("spot_valid rises as a reset is asserted");
-      end
       if (spot_next_due && !in_reset && !cut_pending && spot_valid !== 1'b1) begin
         fail($sformatf("gap after word %0d of a record", word_position - 1));
       end
+    end
+
+    // loads around a reset of tx or core
+    if (monitor_on && loaded && spot_stage == SPOT_STOPPED) begin
+      fail($sformatf("word %016h is loaded at the tx edge of %0.3f ns, after the reset has stopped the tx side",
+        spot_data, tx_edge));
+    end
+    else if (monitor_on && spot_stage == SPOT_RELEASED) begin
+      if (loaded && release_edges < 7) begin
+        fail($sformatf("word %016h is loaded at tx edge %0d after the reset ends, before the seventh", spot_data,
+          release_edges));
+      end
+      else if (loaded && spot_data !== FILLER && tx_edge < store_edge + 0.0005) begin
+        fail($sformatf("word %016h is loaded at tx edge %0d after the reset ends, before a record can be stored",
+          spot_data, release_edges));
+      end
+      else if (!loaded && filler_due && spot_release_long && release_edges >= 9 && output_free) begin
+        fail("no filler of the cut record is loaded by the ninth tx edge after the reset ends");
+        filler_due = 0;
+      end
+    end
+    if (loaded) begin
+      words_loaded++;
+      if (spot_stage == SPOT_RELEASED && filler_due && spot_data === FILLER) begin
+        $display("first filler of the cut record at tx edge %0d after the reset ends", release_edges);
+        filler_due = 0;
+      end
+    end
+    if (spot_stage == SPOT_STOPPED && spot_release_due) begin
+      spot_stage = SPOT_RELEASED;
+      spot_release_due = 0;
+    end
+    else if (spot_stage == SPOT_RELEASED && !filler_due && tx_edge > store_edge + 0.0005) begin
+      spot_stage = SPOT_RUNNING;
     end
 
     // spot side commands
@@ -1126,19 +1275,15 @@ module dace_spf_tb;
     transfer_due = 0;
     if (monitor_on && spot_valid === 1'b1 && spot_ready === 1'b1) begin
       transfer_due = 1;
-      transfer_edge = $realtime + 4.0;
       spot_transfers++;
       spot_next_due = word_position < 3 && !in_reset && !cut_pending;
       take_word(spot_data, $realtime + 4.0);
     end
 
-    assertion_seen = 0;
     spot_held = spot_valid === 1'b1 && spot_ready !== 1'b1;
     spot_valid_before = spot_valid;
     spot_data_before = spot_data;
     spot_test_before = test_mode === 1'b1;
-    spot_reset_two_before = spot_reset_before;
-    spot_reset_before = in_reset;
   end
 
   // watchdog

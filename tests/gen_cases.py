@@ -152,6 +152,13 @@ class Program:
         self.line('idle %d' % ns)
         self.delay_ns += ns
 
+    def bound_flush(self, cycles):
+        # the flush that the last header started must end within this many core cycles
+        flush = self.model.last_flush()
+        if not flush['timed']:
+            raise ModelError('frame %d: its flush is not timed' % flush['frame'])
+        flush['bound'] = cycles
+
     # output files
 
     def write(self):
@@ -167,8 +174,9 @@ class Program:
                 lines.append('piece %d %d %s' % (event['group'], event['before'],
                                                  ' '.join('%016x' % word for word in event['words'])))
                 continue
-            lines.append('flush %d %d %d %d %d' % (len(event['spots']), event['lose'], int(event['void']),
-                                                   int(event['timed']), event['frame']))
+            bound = ' %d' % event['bound'] if 'bound' in event else ''
+            lines.append('flush %d %d %d %d %d%s' % (len(event['spots']), event['lose'], int(event['void']),
+                                                     int(event['timed']), event['frame'], bound))
             for spot in sorted(event['spots']):
                 lines.append('spot ' + ' '.join('%016x' % word for word in spot))
             if not event['void']:
@@ -476,9 +484,41 @@ def overflow():
     return flushes
 
 
-# The densest union pattern that stays free of link backpressure: in each pair of rows, 24 one-pixel runs four
-# columns apart are united by a bar in the row below, which ends at the right edge or starts at the left one.
-# 21 pairs take 504 labels, so the frame before is empty, and the empty frame after closes the 21 spots.
+# Union patterns that must leave the link free of backpressure. The pairs: in each pair of rows, 24 one-pixel runs
+# four columns apart are united by a bar in the row below, which ends at the right edge or starts at the left one
+# (21 pairs take 504 labels). The zones: every row holds 13 runs in one of three zones and the bar under the runs of
+# the row above (507 labels). Each of these lies between empty frames, so that the pool starts empty and the frame
+# after closes the spots. At the frame boundary a bar over four runs ends row 255, and row 0 of the next frame holds
+# 24 runs. Last, the flush of 250 records runs beside 14 pairs of 18 runs, which fit the 262 labels left, and must
+# end within the flush bound. The series end closes those pairs.
+
+FLUSH_BOUND = 1100
+
+
+def pairs(first_row, count, runs):
+    shapes = []
+    for pair in range(count):
+        y = first_row + 2 * pair
+        x = 256 - 4 * runs + 3 if pair % 2 == 0 else 0
+        shapes += [(x, x, y, y, 3000, 0, 4, 0, runs, 1), (x, x + 4 * (runs - 1), y + 1, y + 1, 3000)]
+    return shapes
+
+
+def zones(first_row, rows, runs):
+    shapes = []
+    for row in range(rows + 1):
+        y = first_row + row
+        if row < rows:
+            shapes.append((84 * (y % 3), 84 * (y % 3), y, y, 3000, 0, 4, 0, runs, 1))
+        if row > 0:
+            x = 84 * ((y - 1) % 3)
+            shapes.append((x, x + 4 * (runs - 1), y, y, 3000))
+    return shapes
+
+
+def stall_free(program, number, picture):
+    program.frame(number, picture, actions={0: lambda: program.line('stall_limit 0')})
+
 
 def dense():
     program = Program('dense')
@@ -486,21 +526,40 @@ def dense():
     program.line('powerup')
     program.tx('ready high')
     program.config(1000, 1, 16)
-    program.frame(1, program.picture([], 9, 1101))
-    shapes = []
-    for pair in range(21):
-        y = 100 + 2 * pair
-        x = 163 if pair % 2 == 0 else 0
-        shapes += [(x, x, y, y, 3000, 0, 4, 0, 24, 1), (x, x + 92, y + 1, y + 1, 3000)]
-    program.frame(2, program.picture(shapes, 9, 1102), actions={0: lambda: program.line('stall_limit 0')})
-    program.frame(3, program.picture([], 9, 1103))
+    empty = program.picture([], 9, 1101)
+    program.frame(1, empty)
+    stall_free(program, 2, program.picture(pairs(100, 21, 24), 9, 1102))
+    program.frame(3, empty)
     program.line('stall_end')
+
+    stall_free(program, 4, program.picture(zones(100, 39, 13), 9, 1104))
+    program.frame(5, empty)
+    program.line('stall_end')
+
+    bar = 255 - 4 * 3
+    stall_free(program, 6, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)], 9,
+                                           1106))
+    program.frame(7, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, 24, 1)], 9, 1107))
+    program.frame(8, empty)
+    program.line('stall_end')
+
+    squares = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
+    program.frame(9, program.picture(squares, 9, 1109))
+    program.frame(10, empty)
+    stall_free(program, 11, program.picture(pairs(0, 14, 18), 9, 1111))
+    program.bound_flush(FLUSH_BOUND)
     program.end_of_series()
+    program.line('stall_end')
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
-    spots = flushes[-1]['spots']
-    if len(spots) != 21 or any((spot[0] >> 42) & COUNT_MAX != 117 for spot in spots):
-        raise ModelError('dense: the last flush does not send 21 spots of 117 pixels')
+
+    def sizes(frame):
+        return sorted((spot[0] >> 42) & COUNT_MAX for flush in flushes if flush['frame'] == frame
+                      for spot in flush['spots'])
+    expected = {3: [117] * 21, 5: [62] * 39, 7: [17], 8: [1] * 24, 10: [4] * 250, 11: [87] * 14}
+    for frame, counts in expected.items():
+        if sizes(frame) != counts:
+            raise ModelError('dense: the flush of frame %d sends %r' % (frame, sizes(frame)))
     return flushes
 
 
@@ -674,7 +733,8 @@ def resets():
 # followed by fillers.
 
 PHASE_SETTINGS = ((1200, 5, 9), (2100, 7, 12))
-PHASE_RESET_NS = 40
+# the release figures of the reset timing hold only after a reset of 50 ns or more
+PHASE_RESET_NS = 50
 PAYLOAD_PHASES = [('pix', 1, offset) for offset in (-2000, 0, 2000)]
 PAYLOAD_PHASES += [('core', edge, offset) for edge in range(2, 8) for offset in (-1000, 0, 1000)]
 WORD_PHASES = [(edge, offset) for edge in range(1, 5) for offset in (-3000, -1000, 0, 1000, 3000)]
