@@ -270,7 +270,7 @@ arbitration and the stated bounds in the specification.
        could build a piece of more than L frames. The frame boundary has its
        own bound, a bar over at most 4 runs in row 255, measured stall-free
        with 24 runs in row 0.
-     - open
+     - ``dense``
 
    * - FR-2
      - A pair of rows is not the densest pattern. Three zones, with runs and
@@ -290,7 +290,7 @@ arbitration and the stated bounds in the specification.
      - A read that has waited two cycles stops new operations until it is
        granted. The same flush takes 975 cycles. Beside a flush the pair
        pattern is stall-free up to 18 runs.
-     - open
+     - ``dense`` (flush held to 1,100 cycles)
 
    * - FR-4
      - The flush bound counted only the folds queued at the header. A run in
@@ -300,7 +300,7 @@ arbitration and the stated bounds in the specification.
      - The drain is counted from the start of the last bar, and the bound is
        stated for a last row inside the frame boundary bound (970 cycles
        with 250 records). Both cases are named as outside it.
-     - open
+     - open (measured with private stimuli only)
 
    * - FR-5
      - The requirement's case of 24 runs, a bar and 24 runs is within the

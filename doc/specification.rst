@@ -1038,8 +1038,11 @@ frame sends all 21. The bench runs at the other bounds use the same frame
 order: the three-zone pattern at k = 13 in rows 100 to 139 (39 spots of 62
 pixels), and a bar over the four runs at columns 243, 247, 251 and 255 of
 row 254, from column 243 to 255 in row 255, followed in row 0 of the next
-frame by 24 one-pixel runs at columns 0, 4, ... 92. The workload run, with
-about 200 spots a frame, shows no link stall either.
+frame by 24 one-pixel runs at columns 0, 4, ... 92. A last scene closes 250
+spots of 2 x 2 pixels at the end of an empty frame, beside 14 pairs of 18
+runs from row 0 of the next frame, and holds that flush to 1,100 cycles as
+well as the link to no stall. The workload run, with about 200 spots a
+frame, shows no link stall either.
 
 The loader must deliver a row of up to RUNS_PER_ROW labels within a row time.
 It reads one run and makes one parent read a cycle, so a row of m runs whose
