@@ -1146,6 +1146,11 @@ The whole block at RUNS_PER_ROW = 24 synthesizes to 49,697 cells with
 answer the second review's flush case, hold about 2,000 of the registers
 that the plan did not count.
 
+The fold queue of 24 entries, the emitter's share and the FIFOs' clear
+handshakes added about 280 registers, while clock gates in place of the
+accumulator's hold multiplexers removed about 1,600 cells. The RTL of run
+R11 synthesizes to 48,252 cells with 11,787 registers.
+
 Floorplan
 =========
 
@@ -1236,6 +1241,11 @@ tie cells alone, and the placement stage stops if a tie cell drives more than
 With a tie cell for each pin, the repairs after global placement merged
 neighbours up to the fanout bound, with no bound on distance and 2,177 tie
 cells left with one pin, which gave 3,320 tie cells in the layout of run R08.
+
+The RTL of run R11 ties 10,938 pins. The floorplan counts 1,369 shared tie
+cells and 1.095 mm\ :sup:`2` of standard cells with scan flops, and the die
+is 2,788.80 x 1,742.58 um (4,859,707 um\ :sup:`2`, 1.600:1), within the
+outline of 4,983,200 um\ :sup:`2` that the frozen RTL set.
 
 Placement
 ---------
