@@ -1147,9 +1147,10 @@ answer the second review's flush case, hold about 2,000 of the registers
 that the plan did not count.
 
 The fold queue of 24 entries, the emitter's share and the FIFOs' clear
-handshakes added about 280 registers, while clock gates in place of the
-accumulator's hold multiplexers removed about 1,600 cells. The RTL of run
-R11 synthesizes to 48,252 cells with 11,787 registers.
+handshakes added 280 registers, while clock gates in place of the
+accumulator's hold multiplexers and the record registers' dropped pad bits
+removed more cells than the additions brought. The RTL of run R11
+synthesizes to 48,252 cells with 11,787 registers.
 
 Floorplan
 =========
