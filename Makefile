@@ -37,7 +37,7 @@ export SYNTH_THREADS
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci function-checks signoff own-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
-  x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early ci-flow picture versions clean FORCE
+  x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early ci-flow picture congestion-map versions clean FORCE
 
 # stages, each a database restarted from the one before
 synth: $(BUILD)/synth.v
@@ -203,6 +203,13 @@ ci-flow: place check-constraints check-constraints-fails equivalence x-defaults 
 picture: $(BUILD)/6_place.odb
 	PICTURE_DEF=$(BUILD)/PLACED.def PICTURE_NAME=placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# global-route congestion map of the clock-tree database, with the route stage's capacity adjustments
+congestion-map: $(BUILD)/7_cts.odb flow/congestion.tcl flow/route.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 \
+	  || { tail -20 $(LOGS)/congestion.log; exit 1; }
+	@grep "congestion:" $(LOGS)/congestion.log
 
 versions:
 	@$(SYNTH_VERSION); $(ROUTER_VERSION); $(SIMULATOR_VERSION); $(EQUIV_VERSION)
