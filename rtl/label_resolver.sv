@@ -724,7 +724,16 @@ module label_resolver
   // fold queue
   assign fold_space = fold_count != FOLD_COUNT_W'(FOLD_QUEUE_DEPTH);
   assign fold_empty = fold_count == '0;
-  assign fold_head = fold_entry[fold_read];
+  // The read pointer never passes the last entry, but the head is selected entry by entry with a default of 0, so
+  // that it is defined for every pointer value and no x of an out-of-range read can reach the accumulator.
+  always_comb begin
+    fold_head = '0;
+    for (int k = 0; k < FOLD_QUEUE_DEPTH; k++) begin
+      if (fold_read == FOLD_PTR_W'(k)) begin
+        fold_head = fold_entry[k];
+      end
+    end
+  end
   // A fold issued just before an accumulation delays it by four cycles, so folds also wait while a run is about to
   // be resolved, unless their queue is full.
   assign fold_hold = (is_run || (head_valid && head_kind == RS_RUN)) && fold_space;
