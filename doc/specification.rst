@@ -1149,8 +1149,8 @@ that the plan did not count.
 The fold queue of 24 entries, the emitter's share and the FIFOs' clear
 handshakes added 280 registers, while clock gates in place of the
 accumulator's hold multiplexers and the record registers' dropped pad bits
-removed more cells than the additions brought. The RTL of run R11
-synthesizes to 48,252 cells with 11,787 registers.
+removed more cells than the additions brought. The RTL of run R12
+synthesizes to 48,228 cells with 11,787 registers.
 
 Floorplan
 =========
@@ -1243,10 +1243,11 @@ With a tie cell for each pin, the repairs after global placement merged
 neighbours up to the fanout bound, with no bound on distance and 2,177 tie
 cells left with one pin, which gave 3,320 tie cells in the layout of run R08.
 
-The RTL of run R11 ties 10,938 pins. The floorplan counts 1,369 shared tie
-cells and 1.095 mm\ :sup:`2` of standard cells with scan flops, and the die
-is 2,788.80 x 1,742.58 um (4,859,707 um\ :sup:`2`, 1.600:1), within the
-outline of 4,983,200 um\ :sup:`2` that the frozen RTL set.
+The RTL of run R12 ties 10,938 pins. The floorplan counts 1,369 shared tie
+cells and 1.094 mm\ :sup:`2` of standard cells with scan flops, and the die
+is 2,788.32 x 1,742.58 um (4,858,871 um\ :sup:`2`, 1.600:1), within the
+outline of 4,983,200 um\ :sup:`2` that the frozen RTL set. After placement
+1,426 tie cells drive them, the farthest pin 94.07 um from its cell.
 
 Placement
 ---------

@@ -61,12 +61,12 @@ three, because a fold holds both of its piece places until its merge cycle.
    bar over 24 runs ending a frame             n/a           n/a           n/a           76
    longest workload flush, cycles              911           911           911           911
    synthesis area (um2, macros included)       2,290,188     2,317,486     2,285,201     2,291,775
-   die at the floorplan (um2)                  4,983,117     5,050,132     4,982,270     see R11
+   die at the floorplan (um2)                  4,983,117     5,050,132     4,982,270     see R12
    ==========================================  ============  ============  ============  ============
 
 The three-zone and frame-boundary figures were measured only on attempt 3,
 with private stimuli in the simulator. Attempt 3's area is with the emitter
-share. Its die, with the shared tie cells and the reset changes, is in R11.
+share. Its die, with the shared tie cells and the reset changes, is in R12.
 
 What is left
 ------------
