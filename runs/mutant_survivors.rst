@@ -1,5 +1,5 @@
-Mutant survivors of R07 and R08
-===============================
+Mutant survivors of R07, R08 and R12
+====================================
 
 The sign-off's mutant group drew 30 mutants from the whole RTL in R07 and R08
 and caught 26 (86.7%, the limit is 85%), and 20 of 20 in control logic. The
@@ -42,3 +42,33 @@ every run.
 No test was added for these four, since none can fail on them. The draw
 depends on the RTL, so the closing sign-off run draws a new set, and its
 survivors are listed in that run's record.
+
+R12's draw
+----------
+
+Run R12 (commit e78d3a6, the RTL of commit a722181, with the fold queue, the
+emitter share and the synchronous far-side clears) drew a new set from the
+changed RTL. Its mutant group passed, and its four survivors are the same
+four changes, numbered as the sign-off printed them:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/spot_flush.sv:276: u_flush.sweep_back is never reset
+   survivor 14 (all): rtl/sram_2p_512x16.sv:12: u_union_find.write_data[15] inverted at pin A_DIN of u_union_find.u_parent1.u_macro
+   survivor 15 (all): rtl/clock_mux.sv:8: u_pixel_fifo.u_write_reset_sync.u_bypass.clk_scan stuck at 1 at pin A1 of u_pixel_fifo.u_write_reset_sync.u_bypass.u_cell
+   survivor 25 (all): rtl/label_resolver.sv:447: u_resolver.list_ok stuck at 1 as the condition of 'list_ok ? n_valid : '0', in the logic of u_resolver.f_valid
+
+The RTL lines of survivors 1 and 14 are unchanged since R08, and the
+lines that set ``list_ok``, ``n_valid`` and the frame start in the
+resolver are too; the fold queue moved the assignment from line 412 to line
+447, so the reason given for survivor 26 above stands for survivor 25. For
+survivor 15 the reason given above needs one change: since the synchronous
+far-side clear, the pixel FIFO's read side is reset by the core reset alone,
+so it is no longer in reset whenever the pix write side is. The write side
+still cannot show the mutant, because ``pix_ready`` is the registered ready
+gated with ``~test_mode`` (pixel_fifo, line 91), so no beat is written in
+test mode whatever the write side's state, and the interface asserts every
+reset while test_mode falls, which resets the write side through the
+functional path before the first write. For R12 the testbench ran on each
+of the four only inside the sign-off's mutant group; the reasons are readings
+of the RTL, and the four were not applied again by hand to a scratch copy.
