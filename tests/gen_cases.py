@@ -548,6 +548,16 @@ def dense():
     program.frame(10, empty)
     stall_free(program, 11, program.picture(pairs(0, 14, 18), 9, 1111))
     program.bound_flush(FLUSH_BOUND)
+    program.line('stall_end')
+
+    # 250 records closing behind a bar over four runs in row 255, the frame boundary condition: the flush that
+    # sends frame 13's squares waits for the folds of frame 14's last row and must still end within the bound
+    program.frame(12, empty)
+    program.frame(13, program.picture(squares, 9, 1113))
+    stall_free(program, 14, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)],
+                                            9, 1114))
+    program.frame(15, empty)
+    program.bound_flush(FLUSH_BOUND)
     program.end_of_series()
     program.line('stall_end')
     flushes = program.write()
@@ -556,7 +566,7 @@ def dense():
     def sizes(frame):
         return sorted((spot[0] >> 42) & COUNT_MAX for flush in flushes if flush['frame'] == frame
                       for spot in flush['spots'])
-    expected = {3: [117] * 21, 5: [62] * 39, 7: [17], 8: [1] * 24, 10: [4] * 250, 11: [87] * 14}
+    expected = {3: [117] * 21, 5: [62] * 39, 7: [17], 8: [1] * 24, 10: [4] * 250, 12: [87] * 14, 14: [4] * 250, 15: [17]}
     for frame, counts in expected.items():
         if sizes(frame) != counts:
             raise ModelError('dense: the flush of frame %d sends %r' % (frame, sizes(frame)))
