@@ -3,13 +3,13 @@ R12 whole sign-off of the closing RTL from a clean checkout: SIGNOFF PASS
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in one command from a clean
 checkout of commit e78d3a6, whose RTL is that of commit a722181: the fold
-queue of 24 entries, the emitter's share of the moment macros, the
-synchronous far-side clears of both FIFOs, the fold queue's head selected
-entry by entry, and the shared tie cells. It built synthesis, floorplan,
-scan, grid, placement, clock trees, routing, GDS and the views, then ran the
-whole sign-off on 12 cores with ``--record`` and the project's own checks.
-The command ended with status 0 after 132 minutes 23 seconds (the DRC deck 5,522 s of it),
-and the own checks closed with ``checks: 21 passed, 0 failed``.
+queue of 24 entries, the emitter's share of the moment macros, the synchronous
+far-side clears of both FIFOs, the fold queue's head selected entry by entry,
+and the shared tie cells. It built synthesis, floorplan, scan, grid,
+placement, clock trees, routing, GDS and the views, then ran the whole
+sign-off on 12 cores with ``--record`` and the project's own checks. The
+command ended with status 0 after 132 minutes 23 seconds (the DRC deck 5,522 s
+of it), and the own checks closed with ``checks: 21 passed, 0 failed``.
 
 The checkout lay in a folder with no copy of the locked limits beside it, so
 the sign-off's lock group found nothing to compare and was not applicable.
@@ -106,10 +106,10 @@ reset synchronizer to the label pool's drop counters), removal +0.302 ns
 request synchronizer), output hold +0.175 ns (func, fast: spot_data[6]), and
 minimum pulse width +3.676 ns (func, slow).
 
-Setup is limited by logic depth in the run extractor, not by a wire: the
-39 data cells of the path lie in a box of 167 x 110 um between its start
-flop at (766.6, 1341.9) and its end flop at (953.8, 1281.4) um, in the
-north-west quarter of the core. Hold is limited by the pixel port's budget and by shift
+Setup is limited by logic depth in the run extractor, not by a wire: the 39
+data cells of the path lie in a box of 167 x 110 um between its start flop at
+(766.6, 1341.9) and its end flop at (953.8, 1281.4) um, in the north-west
+quarter of the core. Hold is limited by the pixel port's budget and by shift
 neighbours; the flow repairs hold with a margin of 0.03 ns (0.10 ns at the
 SRAM inputs), and left +0.040 ns at the fast corner, which the sign-off reads
 as +0.035 ns with its own extraction.

@@ -19,15 +19,22 @@ column.
    `R06 <r06_stack_gap.rst>`_                  d039be2  sign-off, skew open   +0.904    0.000     +0.053     0         0      2,574,210
    `R07 <r07_signoff_pass.rst>`_               287f84f  SIGNOFF PASS          +0.844    0.000     +0.053     0         0      2,575,564
    `R08 <r08_signoff_head.rst>`_               e498cc2  SIGNOFF PASS          +0.844    0.000     +0.053     0         0      2,575,564
+   `R09 <r09_shared_ties.rst>`_                7bc531a  GDS, groups alone     +0.944    0.000     +0.044     0         0      2,554,382
+   `R10 <r10_fold_queue.rst>`_                 d518b53  testbench, synthesis  n/a       n/a       n/a        n/a       n/a    2,291,775
+   `R11 <r11_stopped.rst>`_                    b4dc093  sign-off, stopped     +1.005    0.000     +0.039     n/a       n/a    n/a
+   `R12 <r12_closing_signoff.rst>`_            e78d3a6  PASS, lock not read   +0.793    0.000     +0.040     0         0      2,568,489
+   `R13 <r13_signoff_lock.rst>`_               f04d409  SIGNOFF PASS          +0.793    0.000     +0.040     0         0      2,568,489
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
-Areas include the ten macros (1,377,782 um2). R01's slack is the synthesis
+Areas include the ten macros (1,377,782 um2); R01's and R10's are areas at
+synthesis, the others at the end of the run. R01's slack is the synthesis
 tool's own estimate with ideal clocks and fan-out wires, R02's is with ideal
 clocks after placement, and from R03 on the figures are the flow's own after
 extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
-sign-off. ``runs/signoff.csv`` holds the figures that R07's sign-off run wrote
-with ``--record``; R08's run at commit e498cc2 wrote the same file again.
+sign-off. ``runs/signoff.csv`` holds the figures that R13's sign-off run wrote
+with ``--record``; R12's run wrote the same figures. R07's were written by
+R07 and again, unchanged, by R08.
 
 Later commits add checks, records and a view, and change no input of the
 layout in a way that shows in it: ``make gds views`` from a clean checkout of
