@@ -298,9 +298,12 @@ arbitration and the stated bounds in the specification.
        runs of row 254 one of 1,111.
      - serious
      - The drain is counted from the start of the last bar, and the bound is
-       stated for a last row inside the frame boundary bound (970 cycles
-       with 250 records). Both cases are named as outside it.
-     - open (measured with private stimuli only)
+       stated for a last row inside the frame boundary bound (972 cycles
+       with 250 records in the dense run). Both cases are named as outside
+       it.
+     - ``dense``, frames 12 to 15: 250 records behind a bar over four runs
+       in row 255, flush held to 1,100 cycles (972). The two larger cases,
+       outside the bound, were measured with private stimuli only.
 
    * - FR-5
      - The requirement's case of 24 runs, a bar and 24 runs is within the

@@ -884,27 +884,27 @@ least 50 ns, and a shorter reset can delay them.
 
 .. table:: Reset timing
 
-   ===========  ======================================  ======================================
-   reset        after the assertion                     after the release
-   ===========  ======================================  ======================================
-   pix_rst_n    pix_ready low at once. The parser can   pix_ready high at the tenth pix_clk
-                take beats that were in the input FIFO  edge, the first that can take a beat.
+   ===========  ==========================================  ==========================================
+   reset        after the assertion                         after the release
+   ===========  ==========================================  ==========================================
+   pix_rst_n    pix_ready low at once. The parser can       pix_ready high at the tenth pix_clk
+                take beats that were in the input FIFO      edge, the first that can take a beat.
                 at the first three core_clk edges, and
                 after the third the read side is empty.
-   core_rst_n   pix_ready and rec_ready low at once.    pix_ready high once the 512-cycle
-                The tx side can load words from its     clear has crossed into pix_clk.
-                slots at the first two tx_clk edges,    rec_ready high at the eleventh core_clk
-                and loads none from the third.          edge. The first filler of a cut record
-                                                        is loaded at the seventh to ninth
-                                                        tx_clk edge.
-   tx_rst_n     The write side can store records at     rec_ready high at the eleventh core_clk
-                the first three core_clk edges and      edge. The first filler of a cut record
-                raises the clear request at the third.  is loaded at the seventh to ninth
-                The tx side can load words from its     tx_clk edge.
+   core_rst_n   pix_ready and rec_ready low at once.        pix_ready high once the 512-cycle
+                The tx side can load words from its         clear has crossed into pix_clk.
+                slots at the first two tx_clk edges,        rec_ready high at the eleventh core_clk
+                and loads none from the third.              edge. The first filler of a cut record
+                                                            is loaded at the seventh to ninth
+                                                            tx_clk edge.
+   tx_rst_n     The write side can store records at         rec_ready high at the eleventh core_clk
+                the first three core_clk edges and          edge. The first filler of a cut record
+                raises the clear request at the third.      is loaded at the seventh to ninth
+                The tx side can load words from its         tx_clk edge.
                 slots up to the second tx_clk edge
                 after that core_clk edge, and loads
                 none after it.
-   ===========  ======================================  ======================================
+   ===========  ==========================================  ==========================================
 
 Words that the tx side loads after the assertion are real words of the record
 in progress, or of the next record in its slots, and a record started then is
@@ -1081,10 +1081,12 @@ header that ends the frame. A bar over k runs in row 255 holds the flush for
 its k + 1 cycles of unions and k - 1 folds at 6 cycles. Within the frame
 boundary condition of `Throughput`_ (k <= 4) this adds at most about 25
 cycles to the quiet case, and the first record read and the crossings take
-about 42 cycles (the workload run's longest flush is 911 cycles for 235
-records and a trailer, against 869 cycles of words at the port). The bound
-is therefore stated for a last row inside that condition. A flush of 250
-records behind a bar over four runs in row 255 measured 970 cycles.
+about 47 cycles (the workload run's longest flush is 916 cycles for 235
+records and a trailer in runs R12 and R13, against 869 cycles of words at
+the port). The bound is therefore stated for a last row inside that
+condition. The dense run of the testbench holds a flush of 250 records
+behind a bar over four runs in row 255 to the bound, and it takes 972
+cycles (the sign-off's bench group alone at commit 348723b).
 
 Larger bars in the last row are outside the bound. With 250 records, a bar
 in row 255 over 24 runs of row 254 gave a flush of 1,111 cycles, and a run in row 255
@@ -1105,8 +1107,8 @@ closing at a frame end beside the pair pattern at k = 24 from row 0 of the
 next frame took 1,152 cycles. With it they take 975.
 
 Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
-pace. The workload run of the testbench measures 911 core cycles for its
-longest flush, which sends 235 spot records.
+pace. The workload run of the testbench measures 916 core cycles for its
+longest flush, which sends 235 spot records (runs R12 and R13).
 
 Size
 ====
@@ -1149,8 +1151,9 @@ that the plan did not count.
 The fold queue of 24 entries, the emitter's share and the FIFOs' clear
 handshakes added 280 registers, while clock gates in place of the
 accumulator's hold multiplexers and the record registers' dropped pad bits
-removed more cells than the additions brought. The RTL of run R12
-synthesizes to 48,228 cells with 11,787 registers.
+removed more cells than the additions brought. The RTL of runs R12 and R13
+synthesizes to 48,228 cells with the ten macros (48,218 without them, the
+sign-off's count) and 11,787 registers.
 
 Floorplan
 =========
@@ -1243,11 +1246,12 @@ With a tie cell for each pin, the repairs after global placement merged
 neighbours up to the fanout bound, with no bound on distance and 2,177 tie
 cells left with one pin, which gave 3,320 tie cells in the layout of run R08.
 
-The RTL of run R12 ties 10,938 pins. The floorplan counts 1,369 shared tie
-cells and 1.094 mm\ :sup:`2` of standard cells with scan flops, and the die
-is 2,788.32 x 1,742.58 um (4,858,871 um\ :sup:`2`, 1.600:1), within the
-outline of 4,983,200 um\ :sup:`2` that the frozen RTL set. After placement
-1,426 tie cells drive them, the farthest pin 94.07 um from its cell.
+The RTL of runs R12 and R13 ties 10,938 pins. The floorplan counts 1,369
+shared tie cells and 1.094 mm\ :sup:`2` of standard cells with scan flops,
+and the die is 2,788.32 x 1,742.58 um (4,858,871 um\ :sup:`2`, 1.600:1),
+within the outline of 4,983,200 um\ :sup:`2` that the frozen RTL set. After
+placement 1,426 tie cells drive them, the farthest pin 94.07 um from its
+cell.
 
 Placement
 ---------
