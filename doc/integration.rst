@@ -9,8 +9,8 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-Every figure in this document comes from run R08 (commit e498cc2), the whole
-sign-off of the landed layout: the sign-off report of that run, and the
+Every figure in this document comes from run R13 (commit f04d409), the whole
+sign-off of the closing layout: the sign-off report of that run, and the
 project's own reports and checks on the same build. Figures marked "sign-off" are the
 sign-off command's, with its own extraction. The others are the flow's, with
 the parasitics that the SPEF view holds.
@@ -18,7 +18,7 @@ the parasitics that the SPEF view holds.
 Placement and pins
 ==================
 
-The block is 2,822.88 x 1,765.26 um. It may be placed in R0 or MX (N or FS in
+The block is 2,788.32 x 1,742.58 um. It may be placed in R0 or MX (N or FS in
 DEF), which keep the pixel pins on the west and the spot pins on the east. MX
 moves core_clk, core_rst_n and the test pins to the opposite edges. MY and
 R180 turn the data flow around and are not used.
@@ -110,18 +110,18 @@ in both or in neither. ``make handoff-sdc-check-fails`` shows that it refuses
 an SDC with the spot_valid output budget removed and the spot_ready budget
 changed, and a session whose SPEF cannot be read.
 
-.. table:: Worst port slacks with the hand-off SDC and with the project's constraints (run R08)
+.. table:: Worst port slacks with the hand-off SDC and with the project's constraints (run R13)
 
    =====  ======  ============  =========  =========  =============  =========  =========
    mode   corner  setup port    hand-off   project    hold port      hand-off   project
    =====  ======  ============  =========  =========  =============  =========  =========
-   func   slow    spot_ready    2.435 ns   2.436 ns   pix_data[18]   0.201 ns   0.201 ns
-   func   fast    spot_ready    3.674 ns   3.673 ns   pix_data[11]   0.052 ns   0.053 ns
-   shift  slow    scan_out[5]   23.652 ns  23.652 ns  scan_in[1]     0.494 ns   0.494 ns
-   shift  fast    scan_out[5]   25.544 ns  25.543 ns  scan_in[1]     0.148 ns   0.146 ns
+   func   slow    spot_ready    2.388 ns   2.388 ns   pix_data[45]   0.161 ns   0.161 ns
+   func   fast    spot_ready    3.667 ns   3.667 ns   pix_data[45]   0.036 ns   0.036 ns
+   shift  slow    scan_out[5]   24.099 ns  24.100 ns  scan_in[1]     0.476 ns   0.476 ns
+   shift  fast    scan_out[5]   25.728 ns  25.727 ns  scan_in[1]     0.161 ns   0.159 ns
    =====  ======  ============  =========  =========  =============  =========  =========
 
-The largest difference over the 1,240 port slacks was 1.5 ps.
+The largest difference over the 1,240 port slacks was 1.3 ps.
 
 Abstract
 --------
@@ -139,39 +139,39 @@ top reaches those pins through TopVia2 from its TopMetal2 straps.
 Clocks
 ======
 
-.. table:: Insertion delay of the register trees (run R08, clock report)
+.. table:: Insertion delay of the register trees (run R13, clock report)
 
    ==========  ======  ====================  =======  ======
    clock       corner  min to max            mean     skew
    ==========  ======  ====================  =======  ======
-   core_clk    slow    2.505 to 2.760 ns     2.627    0.255
-   core_clk    fast    1.088 to 1.172 ns     1.133    0.084
-   pix_clk     slow    1.931 to 1.960 ns     1.945    0.029
-   pix_clk     fast    0.821 to 0.834 ns     0.828    0.013
-   tx_clk      slow    1.938 to 1.943 ns     1.940    0.005
-   tx_clk      fast    0.820 to 0.823 ns     0.821    0.003
+   core_clk    slow    2.507 to 2.726 ns     2.613    0.219
+   core_clk    fast    1.081 to 1.175 ns     1.130    0.094
+   pix_clk     slow    1.954 to 2.000 ns     1.983    0.047
+   pix_clk     fast    0.820 to 0.848 ns     0.840    0.028
+   tx_clk      slow    1.932 to 1.936 ns     1.934    0.005
+   tx_clk      fast    0.819 to 0.821 ns     0.820    0.002
    ==========  ======  ====================  =======  ======
 
 The windows at the slow corner are 2.4 to 3.0 ns for core_clk and 1.6 to
 2.2 ns for pix_clk and tx_clk. The neighbours' trees are built to them, so
 the top can balance core_clk, pix_clk and tx_clk to each instance's pins with
 the block's insertion delay taken as a fixed window at the slow corner. At
-the fast corner the mean latencies are 0.431, 0.426 and 0.423 of the slow
-ones, within 1.8% of each other, and the top's tree scales with the same
-cells. The twelve macro clock pins of core_clk are tapped earlier, at 2.268
-to 2.404 ns (slow) and 0.975 to 1.023 ns (fast).
+the fast corner the mean latencies are 0.432, 0.424 and 0.424 of the slow
+ones, within 2.0% of each other, and the top's tree scales with the same
+cells. The twelve macro clock pins of core_clk are tapped earlier, at 2.240
+to 2.352 ns (slow) and 0.963 to 1.026 ns (fast).
 
 In shift mode scan_clk reaches every flop through a trunk of its own and the
 clock multiplexers into the three trees.
 
-.. table:: Insertion delay of scan_clk in shift mode (run R08, flow's final report)
+.. table:: Insertion delay of scan_clk in shift mode (run R13, flow's final report)
 
    ==============  ====================  ====================
    tree            slow                  fast
    ==============  ====================  ====================
-   core_clk tree   4.444 to 4.698 ns     1.871 to 1.955 ns
-   pix_clk tree    4.827 to 4.856 ns     2.016 to 2.029 ns
-   tx_clk tree     4.645 to 4.651 ns     1.933 to 1.935 ns
+   core_clk tree   4.311 to 4.530 ns     1.805 to 1.899 ns
+   pix_clk tree    4.085 to 4.131 ns     1.722 to 1.749 ns
+   tx_clk tree     4.615 to 4.619 ns     1.912 to 1.913 ns
    ==============  ====================  ====================
 
 Power
@@ -183,16 +183,17 @@ connect both pins to its grid through TopVia2 from TopMetal2 straps that cross
 the block.
 
 At the typical corner (1.2 V, 25 C) with the activity of the workload run, one
-instance takes 41.6 mW (sign-off), of which 13.4 mW are in the clocks, 33.7
-mW are internal, 7.9 mW are switching and 0.02 mW are leakage. Glitch power
+instance takes 36.4 mW (sign-off), of which 12.5 mW are in the clocks, 29.4
+mW are internal, 7.1 mW are switching and 0.02 mW are leakage. Glitch power
 is not included.
 
 The static IR drop limit is 3% per rail, from the chip's supply pads to the
 cells, and the drops of the top's grid and the block's grid add. Fed over all
-39 TopMetal1 pin shapes of each rail with that current, the block's own drop
-is 0.073% on VDD (0.874 mV) and 0.086% on VSS (1.03 mV) (sign-off). The block
-therefore takes 2.9% of the limit on the worse rail, and the top's grid must
-keep its drop at each instance's pins within 2.91% of the supply.
+its TopMetal1 pin shapes (38 of VDD, 39 of VSS) with that current, the block's
+own drop is 0.073% on VDD (0.881 mV) and 0.083% on VSS (0.997 mV)
+(sign-off). The block therefore takes 2.8% of the limit on the worse rail,
+and the top's grid must keep its drop at each instance's pins within 2.91% of
+the supply.
 
 Resets
 ======
@@ -228,15 +229,15 @@ clock domain, and no chain inverts the shifted bits. pix_ready and spot_valid
 stay low while test_mode is 1, so the receivers and the packer see no
 transfers during test.
 
-.. table:: Scan chains (run R08, scan chain view)
+.. table:: Scan chains (run R13, scan chain view)
 
-   ======  ========  ======
-   chain   domain    flops
-   ======  ========  ======
-   0 to 4  core_clk  1,726 each
-   5       core_clk  1,727
-   6       pix_clk   1,066
-   7       tx_clk    84
-   ======  ========  ======
+   =============  ========  ==========
+   chain          domain    flops
+   =============  ========  ==========
+   0, 3           core_clk  1,771 each
+   1, 2, 4, 5     core_clk  1,772 each
+   6              pix_clk   1,069
+   7              tx_clk    88
+   =============  ========  ==========
 
-A full load therefore takes 1,727 scan_clk cycles, 69.1 us at 25 MHz.
+A full load therefore takes 1,772 scan_clk cycles, 70.9 us at 25 MHz.

@@ -13,99 +13,134 @@ packer on the east.
 
 ![routed dace_spf](doc/images/dace_spf.png)
 
-The routed block (run R07): run-list banks on the north and south edges, the
-parent-table copies and two moment macros in the centre, each pair 2.52 um
-apart, the pixel port on the west and the spot port on the east.
+The routed block (runs R12 and R13, the same layout): run-list banks on the
+north and south edges, the parent-table copies and two moment macros in the
+centre, each pair 2.52 um apart, the pixel port on the west and the spot port
+on the east.
 
 ## Targets and results
 
-The figures come from the layout that the committed flow builds at commit
-287f84f (RTL frozen at bc58e4e), made by `make signoff SIGNOFF_FLAGS=--record`
-in one command from a clean checkout (run R07; records in
-[runs/](runs/runs.rst), sign-off figures in `runs/signoff.csv`). Commit 34a7462 rebuilds that layout unchanged: its `make gds views` from a
-clean checkout gave the same final DEF, netlist, SPEF and timing views, and a
-GDS that KLayout's layout comparison finds identical. In that checkout,
-moved on to commit e498cc2, `make signoff SIGNOFF_FLAGS=--record` (run R08)
-ended SIGNOFF PASS again and wrote the same `runs/signoff.csv`. The whole sign-off run ended **SIGNOFF PASS**: every check passed or had nothing to judge (frozen, rebuilt, levels, faults and record are N/A with their reasons), DRC and LVS included.
-Timing figures marked "flow" are the flow's own after extraction; the
-sign-off's slack check, with its own extraction, passed in both modes at both
-corners. Flat timing across a hierarchy does not apply: the block is one
-level. Every open item is listed below, and those that the sign-off's checks
-do not judge stand in `signoff/pending` with their figures.
+The figures come from run R13: `make signoff SIGNOFF_FLAGS=--record` in one
+command from a clean checkout of commit f04d409, which built synthesis to GDS
+and the views, ran the whole sign-off and then the project's own checks
+(records in [runs/](runs/runs.rst), sign-off figures in `runs/signoff.csv`).
+Run R12, the same command at commit e78d3a6 (same RTL and flow), built a
+layout, netlist, parasitics and views identical to R13's and gave the same
+figures; its record holds the reading of the worst paths, the layout picture
+and the congestion map. Commits after f04d409 add records and documents and
+one testbench scene (commit 348723b, review finding FR-4), and change no
+input of the layout; at commit 348723b the sign-off's lock, bench and
+coverage groups passed when run alone, and the CI run's function groups
+(mutants among them) passed on the final commit. The whole sign-off run ended **SIGNOFF PASS**:
+every check passed or had nothing to judge (frozen, rebuilt, levels, faults
+and record are N/A with their reasons), the locked limits, DRC and LVS
+included, and all own checks passed. Timing figures marked "flow" are the
+flow's own after extraction; the sign-off's slack check, with its own
+extraction, passed in both modes at every corner. Flat timing across a
+hierarchy does not apply: the block is one level. Every open item is listed
+below, and those that the sign-off's checks do not judge stand in
+`signoff/pending` with their figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.844 ns (func, slow, flow), +0.754 ns (sign-off) | R07 | met |
-| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.053 ns (func, fast, flow), +0.047 ns (sign-off); SRAM inputs +0.092 ns | R07 | met |
-| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.505 to 2.760 ns; 1.931 to 1.960 ns; 1.938 to 1.943 ns | R07 (clock report) | met |
-| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.088 to 1.172, 0.821 to 0.834, 0.820 to 0.823 ns; ratios agree within 1.8% | R07 (clock report) | ratio met, absolute window open by design |
-| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255 (0.492 with the macro pins), 0.029, 0.005 ns at slow | R07 (clock report) | met |
-| hold buffers | under 8% of standard-cell area | 0.55% in the layout (0.22% and 0.23% needed at the slow and fast corners, the rest margin) | R07 (hold report) | met |
-| port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R07 | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles (workload run) | bench | met for the workload; dense unions stall, see open items |
-| flush | at most 1,100 core cycles | 911 (workload run, 235 records) | bench | met |
-| outline | 1.6:1, long along the data flow | 2,822.88 x 1,765.26 um (1.599:1) | R07 | met |
-| starting utilization | 53% | 53.0% at the floorplan, 53.8% at the end | R07 (utilization) | met |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, sign-off routing) | R07 | met |
-| static IR drop | 3% per rail | 0.073% VDD, 0.086% VSS, fed over the block's TopMetal1 pins | R07 | met at block level |
-| power | no limit, reported | 41.6 mW, 13.4 mW of it in the clocks, at the typical corner with the workload's activity | R07 | reported |
-| size | about 31,000 cells, ten SRAMs | 49,574 cells at RUNS_PER_ROW = 24, ten SRAMs | R01 | over the estimate, within the 62,000-cell limit |
-| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules on the GDS with the macros' own layout find no marker | R07 | met |
+| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.793 ns (func, slow, flow), +0.723 ns (sign-off) | R13 | met |
+| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.040 ns (func, fast, flow), +0.035 ns (sign-off); SRAM inputs +0.110 ns | R13 | met |
+| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.507 to 2.726 ns; 1.954 to 2.000 ns; 1.932 to 1.936 ns | R13 (clock report) | met |
+| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.081 to 1.175, 0.820 to 0.848, 0.819 to 0.821 ns; ratios agree within 2.0% | R13 (clock report) | ratio met, absolute window open by design |
+| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.219 (0.486 with the macro pins), 0.047, 0.005 ns at slow | R13 (clock report) | met |
+| hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R13 (hold report) | met |
+| port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R13 | met |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds; 66 in the overflow run, all while pix_ready is low around its pix resets | bench, R13 | met inside the bounds; beyond them open, see below |
+| flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run, bench group at 348723b) | bench, R13 | met |
+| outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,870 um2 | R13 (goals) | met |
+| starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R13 (utilization) | met |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, abstract check, sign-off routing) | R13 | met |
+| static IR drop | 3% per rail | 0.083% on the worse rail (VSS, 0.997 mV), fed over the block's TopMetal1 pins | R13 | met at block level |
+| power | no limit, reported | 36.4 mW, 12.5 mW of it in the clocks, at the typical corner with the workload's activity | R13 | reported |
+| size | about 31,000 cells, ten SRAMs | 48,218 cells at RUNS_PER_ROW = 24 (11,787 registers), ten SRAMs | R13 (synthesis) | over the estimate, within the 62,000-cell limit |
+| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules on the GDS with the macros' own layout find no marker | R13 | met |
+
+Hold buffers of run R13 by cause and corner, as the hold report splits them
+(shares of the standard-cell area). A buffer is needed at a corner when the
+worst hold path through it, in either mode, would miss there without its
+delay; the rest is margin that the repair added.
+
+| cause | in the layout | needed at slow | needed at fast |
+|---|---|---|---|
+| domain boundaries and scan | 140, 0.13% | 4, 0.01% | 6, 0.01% |
+| macro pins | 428, 0.47% | 160, 0.22% | 167, 0.23% |
+| ordinary paths | 79, 0.05% | 0 | 0 |
+| total | 647, 0.65% | 164, 0.22% | 173, 0.24% |
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with its reference model and self-checking
-testbench (seven runs, all passing, mutants 26 of 30 and 20 of 20, coverage over
-90%); constraints for both modes; the flow from synthesis to GDS on the
-designed floorplan; scan with eight single-domain chains; the clock trees in
-their windows; the project's own checks (scan shift simulation, four-state
-simulation, clock report, hold-buffer report by cause, utilization, the kit's
-well rules with the macros' own layout), each seen to fail on a bad input.
-The equivalence job of the CI flow lets the netlist take any value where the
-RTL's reference netlist holds an x (eight x constants, 63 bits, each the
-default input of a priority multiplexer that the reader builds from an if /
-else-if chain); `make x-defaults` proves with a SAT solver that none of them
-can reach a register, an output port or a cell or macro input in any state,
-which makes that setting sound, and refuses a netlist whose x reaches a
-register and one whose x reaches a cell's input (`make x-defaults-fails`). `make saturation-run` runs one spot over
-17 full frames on the RTL, longer than the sign-off's bench runs may take
-together: its count saturates during frame 16 and the record leaves with
-count 2^20 - 1 and the saturation flag, as the model expects (and the run
-refuses the record when the flag is not expected, `make saturation-run-fails`).
-The two macros of each centre stack keep 2.52 um between them: abutted, as in
-R05, their edge Metal2 broke M2.b and their wells NW.b. The sign-off's DRC
-lists 516 NW.b1 markers inside u_moment2 and u_moment3, which it does not
-count since they lie inside the macros it reads as black boxes; there the
-macros' N-well remains while their taps are gone. `make wells` checks the
-wells with the macros' own layout and finds none.
+Closed: the whole RTL at full size with its reference model and
+self-checking testbench (nine runs, all passing, coverage over 90%, mutants
+over their limits); constraints for both modes; the flow from synthesis to
+GDS on the designed floorplan, with tie cells shared within derived fanout
+and distance bounds (R09); scan with eight single-domain chains; the clock
+trees in their windows; hand-off views that the top reads with open tools
+alone (plain constraints of both modes, timing models of func and shift at
+both corners, the abstract), each with a check; the project's own checks
+(scan shift simulation, four-state simulation, clock report, hold-buffer
+report by cause and corner, utilization, the kit's well rules with the
+macros' own layout, the saturation runs by accumulation and by fold, the
+hand-off checks), each seen to fail on a bad input.
 
-RTL freeze is declared at commit bc58e4e. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+Union bursts: folds wait as label pairs in a fold queue of 24 entries and
+drain in the accumulator's free cycles, and a waiting emitter read takes
+about one macro cycle in four (R10, three attempts). The dense run holds the
+measured bounds to no link stall: pairs of a row of 24 runs and a bar,
+three zones of 13 runs and a bar in every row, a bar over 4 runs ending a
+frame, and pairs of 18 runs beside a flush of 250 records within 1,100
+cycles. Reset-domain crossings: a reset of one side of either FIFO now
+clears the far side at that side's own clock edges through a synchronized
+request and handshake, so no lone reset edge reaches the parser's
+configuration or the output register; the phases run asserts each reset
+before, at and after the edges that take a configuration payload and that
+load a spot word. The four mutant survivors of R07 and R08, and the same four
+changes among R12's and R13's draw, are recorded with the reason why no port
+can show them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+
+The equivalence job of the CI flow lets the netlist take any value where the
+RTL's reference netlist holds an x; `make x-defaults` proves with a SAT
+solver that none of them can reach a register, an output port or a cell or
+macro input in any state, and refuses a netlist whose x does
+(`make x-defaults-fails`). The two macros of each centre stack keep 2.52 um
+between them. The sign-off's DRC lists NW.b1 markers inside u_moment2 and
+u_moment3, which it does not count since they lie inside the macros it reads
+as black boxes; `make wells` checks the wells with the macros' own layout and
+finds none.
+
+RTL freeze is declared at commit bc58e4e. Each RTL change since names its
+reason (the pending row union_burst_stalls, review finding FR-3, and the two
+reset-domain crossings of the specification) in its commit.
 
 Open, each with its figure (also in `signoff/pending` where the sign-off's
 checks do not judge it):
 
-- Dense unions outrun the moment accumulator's fold rate: the overflow run
-  shows 95 link stall cycles (a bar uniting 24 runs in one row, bands of
-  two-label U shapes). The workload run has none.
-- A spot's saturation reached by a fold of two records is checked in the
-  reference model's self-test only; saturation by accumulation runs on the
-  RTL (`make saturation-run`).
-- The fast-corner insertion delays (1.088 to 1.172, 0.821 to 0.834 and 0.820
-  to 0.823 ns) lie below the slow-corner windows, as the specification expects
-  of these cells; the absolute fast-corner window stays open with these
-  figures.
-- The block is 49,574 cells against the plan's estimate of about 31,000, with
-  11,507 registers against about 6,400 (run R01 gives the split).
-- Two reset-domain crossings are known: a pix reset alone clears the input
-  FIFO's read side asynchronously, and a reset of one side of the output FIFO
-  can land within a load edge's setup window of the output register. The
-  specification describes both.
+- Union bursts beyond the measured bounds still hold the link: a bar over 24
+  runs ending a frame stalls 76 pix cycles, three zones of 14 runs a row 48,
+  and pairs of 24 runs beside a 250-record flush 10 (R10). Back-to-back folds
+  issue every six cycles, because a fold holds its piece places until its
+  merge. Review finding FR-4's larger last-row bars (a flush of 1,111 and
+  1,254 cycles with 250 records) lie outside the flush bound and were
+  measured with private stimuli only; its case inside the bound is a scene of
+  the dense run (972 cycles, the sign-off's bench group alone at commit
+  348723b, after R13).
+- The fast-corner insertion delays (1.081 to 1.175, 0.820 to 0.848 and 0.819
+  to 0.821 ns, R13) lie below the slow-corner windows, as the specification
+  expects of these cells; the absolute fast-corner window stays open with
+  these figures.
+- The block is 48,218 cells against the plan's estimate of about 31,000,
+  with 11,787 registers against about 6,400 (R13).
 - Two bench scenes that catch loader mutants depend on label numbering and
-  cycle timing, which the ports do not show, and could lose their grip after
-  a timing change in the loader or the flush.
-- The block's own share of the chip's IR-drop limit is measured here with
-  the block fed over all its TopMetal1 pins; the chip top's drop adds to it.
+  cycle timing, which the ports do not show.
+- The block's own share of the chip's IR-drop limit is measured with the
+  block fed over all its TopMetal1 pins; the chip top's drop adds to it.
+- The reset-domain crossing fixes rest on their structure: a zero-delay
+  simulation cannot show a reset inside a setup window, and the sign-off's
+  crossing check does not judge reset-domain crossings.
 
 ## Using the repository
 
@@ -124,13 +159,15 @@ with a pass and fail count.
 |---|---|
 | `make synth`, `make place` | synthesis, and the flow through legal placement |
 | `make gds` | clock trees, routing, final views and the merged GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of both modes, the scan chains in shift order |
+| `make views` | hand-off views: GDS, LEF, timing models of func and shift at both corners, netlist, SPEF, plain SDC of both modes, the scan chains in shift order |
+| `make handoff-sdc-check`, `make abstract-check`, `make models-check` | the hand-off views read in fresh sessions of the open tools, each with its failing case (`-fails`) |
+| `make congestion-map` | the global router's congestion map of the clock-tree layout |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation run on the RTL, each with its failing case |
+| `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
-machine), Verilator, OpenROAD, KLayout, Yosys (the x-default proof), Python 3, GNU make, the IHP SG13G2 PDK
+machine), Verilator, OpenROAD and OpenSTA, KLayout, Yosys (the x-default proof), Python 3, GNU make, the IHP SG13G2 PDK
 in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). Flat timing across a hierarchy does not
