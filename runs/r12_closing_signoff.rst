@@ -15,11 +15,12 @@ The checkout lay in a folder with no copy of the locked limits beside it, so
 the sign-off's lock group found nothing to compare and was not applicable.
 ``signoff run --only lock`` on the same checkout, with the locked limits
 beside it, then passed (2 of 2 items). Run R13 repeats the whole command with
-the locked limits in place.
+the locked limits in place. The group lines below are the sign-off's, set in
+two columns; the lock line gives its reason in other words.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the checkout: nothing compared)
    PASS  design       14 of 14      PASS  exceptions   3 of 3
    PASS  size         2 of 2        PASS  clocks       13 of 13
    PASS  bench        15 of 15      PASS  constrained  19 of 19
