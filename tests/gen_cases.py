@@ -536,9 +536,10 @@ def dense():
     program.frame(5, empty)
     program.line('stall_end')
 
+    # a bar in row 255 over four runs of row 254, at the frame boundary bound
     bar = 255 - 4 * 3
-    stall_free(program, 6, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)], 9,
-                                           1106))
+    last_row_bar = [(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)]
+    stall_free(program, 6, program.picture(last_row_bar, 9, 1106))
     program.frame(7, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, 24, 1)], 9, 1107))
     program.frame(8, empty)
     program.line('stall_end')
@@ -548,14 +549,13 @@ def dense():
     program.frame(10, empty)
     stall_free(program, 11, program.picture(pairs(0, 14, 18), 9, 1111))
     program.bound_flush(FLUSH_BOUND)
-    program.line('stall_end')
 
-    # 250 records closing behind a bar over four runs in row 255, the frame boundary condition: the flush that
-    # sends frame 13's squares waits for the folds of frame 14's last row and must still end within the bound
+    # 250 records closing behind the bar in row 255: the flush that sends frame 13's squares waits for the folds
+    # of frame 14's last row and must still end within the bound. The stall limit of frame 11 holds to the end,
+    # over the flush of frame 11's pairs during frame 12.
     program.frame(12, empty)
     program.frame(13, program.picture(squares, 9, 1113))
-    stall_free(program, 14, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)],
-                                            9, 1114))
+    program.frame(14, program.picture(last_row_bar, 9, 1114))
     program.frame(15, empty)
     program.bound_flush(FLUSH_BOUND)
     program.end_of_series()
