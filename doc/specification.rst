@@ -1086,7 +1086,7 @@ records and a trailer in runs R12 and R13, against 869 cycles of words at
 the port). The bound is therefore stated for a last row inside that
 condition. The dense run of the testbench holds a flush of 250 records
 behind a bar over four runs in row 255 to the bound, and it takes 972
-cycles (the sign-off's bench group alone at commit 348723b).
+cycles (the sign-off's bench group alone at commit ba1e51a).
 
 Larger bars in the last row are outside the bound. With 250 records, a bar
 in row 255 over 24 runs of row 254 gave a flush of 1,111 cycles, and a run in row 255

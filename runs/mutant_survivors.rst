@@ -72,3 +72,5 @@ reset while test_mode falls, which resets the write side through the
 functional path before the first write. For R12 the testbench ran on each
 of the four only inside the sign-off's mutant group; the reasons are readings
 of the RTL, and the four were not applied again by hand to a scratch copy.
+R13's mutant group, at the same RTL, and the CI runs' mutant groups at
+commits 348723b and 91b9304 drew the same four survivors.

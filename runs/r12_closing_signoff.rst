@@ -43,7 +43,7 @@ two columns; the lock line gives its reason in other words.
      setup_slack_ns=0.72327 hold_slack_ns=0.034667 timed_endpoints=52538 exceptions=28
      excepted_endpoints=6578 max_delays_ns=72.695
 
-The goals group holds the die-area goal of the locked limits: 4,858,870 um2
+The goals group holds the die-area goal of the locked limits: 4,858,871 um2
 (2,788.32 x 1,742.58 um) against at most 4,983,200 um2, with the link stall
 figure at 0 and the longest flush at 916 of 1,100 core cycles.
 

@@ -28,9 +28,9 @@ Run R12, the same command at commit e78d3a6 (same RTL and flow), built a
 layout, netlist, parasitics and views identical to R13's and gave the same
 figures; its record holds the reading of the worst paths, the layout picture
 and the congestion map. Commits after f04d409 add records and documents and
-one testbench scene (commit 348723b, review finding FR-4), and change no
-input of the layout; at commit 348723b the sign-off's lock, bench and
-coverage groups passed when run alone, and the CI run's function groups
+one testbench scene (commits 348723b and ba1e51a, review finding FR-4), and
+change no input of the layout; at commit ba1e51a the sign-off's lock, bench
+and coverage groups passed when run alone, and the CI run's function groups
 (mutants among them) passed on the final commit. The whole sign-off run ended **SIGNOFF PASS**:
 every check passed or had nothing to judge (frozen, rebuilt, levels, faults
 and record are N/A with their reasons), the locked limits, DRC and LVS
@@ -51,8 +51,8 @@ below, and those that the sign-off's checks do not judge stand in
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R13 (hold report) | met |
 | port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R13 | met |
 | link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds; 66 in the overflow run, all while pix_ready is low around its pix resets | bench, R13 | met inside the bounds; beyond them open, see below |
-| flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run, bench group at 348723b) | bench, R13 | met |
-| outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,870 um2 | R13 (goals) | met |
+| flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run, bench group alone at ba1e51a) | bench, R13 | met |
+| outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,871 um2 | R13 (goals) | met |
 | starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R13 (utilization) | met |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, abstract check, sign-off routing) | R13 | met |
 | static IR drop | 3% per rail | 0.083% on the worse rail (VSS, 0.997 mV), fed over the block's TopMetal1 pins | R13 | met at block level |
@@ -127,7 +127,7 @@ checks do not judge it):
   1,254 cycles with 250 records) lie outside the flush bound and were
   measured with private stimuli only; its case inside the bound is a scene of
   the dense run (972 cycles, the sign-off's bench group alone at commit
-  348723b, after R13).
+  ba1e51a, after R13).
 - The fast-corner insertion delays (1.081 to 1.175, 0.820 to 0.848 and 0.819
   to 0.821 ns, R13) lie below the slow-corner windows, as the specification
   expects of these cells; the absolute fast-corner window stays open with
