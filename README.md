@@ -11,6 +11,14 @@ tx_clk at 125 MHz (mutually asynchronous), and scan_clk for scan shift. The chip
 top places it four times, with the pixel receiver on the west and the spot
 packer on the east.
 
+**Release 1.0.** This commit, tagged `v1.0`, is release 1.0 of the block. Its
+release run, R14, is `make signoff SIGNOFF_FLAGS=--record` in one command from
+a clean checkout of this commit, followed by `make views` in that build; its
+record and row go into [runs/](runs/runs.rst). This commit changes no input of
+the layout after run R13 (commit f04d409), and the figures below are R13's
+until the release run's record lands. The release carries the open items of
+`signoff/pending`, listed under "What is closed and what is open".
+
 ![routed dace_spf](doc/images/dace_spf.png)
 
 The routed block (runs R12 and R13, the same layout): run-list banks on the
