@@ -20,7 +20,7 @@ endif
 
 .PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
   hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails saturation-fold-run \
-  saturation-fold-run-fails
+  saturation-fold-run-fails beyond-bounds-run
 
 # $(call netlist_sim,TOP,TESTBENCH,NETLIST,LOG) writes the file list beside the log and the exit status to LOG.status
 define netlist_sim
@@ -69,6 +69,23 @@ saturation-fold-run-fails: tests/cases/saturation_fold_unflagged.stim tests/case
 	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_fold_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_fold_run_fails.log; \
 	  then echo "the fold saturation run refused the record without its flag, as it must"; \
 	  else echo "the fold saturation run passed a record against a wrong flag"; exit 1; fi
+
+# Patterns beyond the measured bounds (tests/cases/beyond.stim): each window must see no link stall and each
+# bounded flush end within the flush bound, as the requirement asks. They miss, and signoff/pending lists them
+# (union_burst_stalls, last_row_flush), so this run is a listed miss: it fails while they miss and is not one of
+# the own checks. It prints every window's stall count and every bounded flush, and names a failure of any other
+# kind (a wrong record, a time-out) as unexpected.
+beyond-bounds-run: tests/cases/beyond.stim tests/cases/beyond.exp
+	$(call saturation_run,beyond,$(LOGS)/beyond_bounds_run.log)
+	@log=$(LOGS)/beyond_bounds_run.log; grep -E "^flush of frame|^ERROR" $$log; \
+	  if test "$$(cat $$log.status)" = 0 && grep -q "^BENCH PASS" $$log && ! grep -q "^ERROR" $$log; \
+	  then echo "beyond-bounds-run: every pattern beyond the bounds met the requirement"; exit 0; fi; \
+	  if ! grep -q "^BENCH FAIL" $$log || grep "^ERROR" $$log | grep -vqE \
+	    "link stall cycles where at most 0 are allowed|the flush of frame [0-9]+ takes [0-9]+ core cycles, more than"; \
+	  then echo "beyond-bounds-run: unexpected failure, see $$log"; exit 1; fi; \
+	  echo "beyond-bounds-run: listed miss, $$(grep -c "link stall cycles where" $$log) windows with link stall," \
+	    "$$(grep -c "core cycles, more than" $$log) flushes over the bound (signoff/pending: union_burst_stalls, last_row_flush)"; \
+	  exit 1
 
 # chain order and lengths, traced in the stitched layout and held to the stitch report
 $(CHECKS)/chains.svh: $(CHECK_DEF) $(REPORTS)/scan_chains.txt tests/scan/scan_chains.tcl

@@ -573,6 +573,63 @@ def dense():
     return flushes
 
 
+# Patterns beyond the measured bounds, each the requirement's test: no link stall while its frame streams, and a
+# flush within FLUSH_BOUND cycles. They miss, as signoff/pending lists (union_burst_stalls, last_row_flush); the
+# records stay exact. This case is a listed miss (make beyond-bounds-run), not one of the bench's runs.
+
+def beyond():
+    program = Program('beyond')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 16)
+    empty = program.picture([], 9, 1201)
+    program.frame(1, empty)
+
+    # a bar in row 255 over 24 runs of row 254 ending a frame, then a row of 24 runs opening the next
+    bar = 255 - 4 * (RUNS_PER_ROW - 1)
+    wide_bar = [(bar, bar, 254, 254, 3000, 0, 4, 0, RUNS_PER_ROW, 1), (bar, 255, 255, 255, 3000)]
+    stall_free(program, 2, program.picture(wide_bar, 9, 1202))
+    program.frame(3, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1203))
+    program.frame(4, empty)
+    program.line('stall_end')
+
+    # three zones of 14 runs a row, one run over the bound
+    stall_free(program, 5, program.picture(zones(100, 36, 14), 9, 1205))
+    program.frame(6, empty)
+    program.line('stall_end')
+
+    # pairs of 24 runs beside a flush of 250 records
+    squares = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
+    program.frame(7, empty)
+    program.frame(8, program.picture(squares, 9, 1208))
+    program.frame(9, empty)
+    stall_free(program, 10, program.picture(pairs(0, 10, 24), 9, 1210))
+    program.bound_flush(FLUSH_BOUND)
+    program.frame(11, empty)
+    program.line('stall_end')
+
+    # 250 records closing behind the bar over 24 runs in row 255
+    program.frame(12, program.picture(squares, 9, 1212))
+    program.frame(13, program.picture(wide_bar, 9, 1213))
+    program.frame(14, empty)
+    program.bound_flush(FLUSH_BOUND)
+
+    # 250 records closing behind a run in row 255 that unites 24 roots of row 254 with 24 of the previous frame's
+    # row 255: 47 folds in the last row
+    program.frame(15, empty)
+    left = bar - 2
+    previous_row = [(left, left, 255, 255, 3000, 0, 4, 0, RUNS_PER_ROW, 1)]
+    program.frame(16, program.picture(squares + previous_row, 9, 1216))
+    program.frame(17, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, RUNS_PER_ROW, 1),
+                                       (left, 255, 255, 255, 3000)], 9, 1217))
+    program.frame(18, empty)
+    program.bound_flush(FLUSH_BOUND)
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
 def cut_frame(program, number, picture, rows):
     # a frame ended by a pix reset; the end-of-series header after it is the marked beat
     program.frame(number, picture, rows=rows)
@@ -939,7 +996,7 @@ def write_unflagged(name, flushes):
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
-                  saturation_fold):
+                  saturation_fold, beyond):
         build()
 
 
