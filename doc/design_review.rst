@@ -303,7 +303,8 @@ arbitration and the stated bounds in the specification.
        it.
      - ``dense``, frames 12 to 15: 250 records behind a bar over four runs
        in row 255, flush held to 1,100 cycles (972). The two larger cases,
-       outside the bound, were measured with private stimuli only.
+       outside the bound, are scenes of the beyond-bounds case, a listed
+       miss (1,112 and 1,256 cycles at commit fe6b620).
 
    * - FR-5
      - The requirement's case of 24 runs, a bar and 24 runs is within the

@@ -969,6 +969,15 @@ the cycles that the 16-beat input FIFO absorbs.
    250-record flush    reads a pair                          k = 20, 10 at 24
    ==================  ====================  ==============  ====================
 
+The figures beyond the bounds in this table were measured during the design
+review with stimuli outside the testbench, over row counts that it does not
+record. The testbench's beyond-bounds case (``make beyond-bounds-run``, a
+listed miss that fails while these patterns stall) repeats them with
+committed stimuli at commit fe6b620: three zones of 14 runs a row over 36
+rows stall 53 cycles (36 rows is the most that 512 labels hold), ten pairs of
+24 runs beside the 250-record flush stall 14 and the flush takes 975 cycles,
+and a bar over 24 runs ending a frame stalls 76. Every record stays exact.
+
 In the pair pattern a row of k runs that each take a new label is followed by
 a bar that unites them, and the pairs alternate between the ends of the row.
 The bar's folds wait while the next row's runs pass and drain in the rest of
@@ -1089,9 +1098,11 @@ behind a bar over four runs in row 255 to the bound, and it takes 972
 cycles (the sign-off's bench group alone at commit ba1e51a).
 
 Larger bars in the last row are outside the bound. With 250 records, a bar
-in row 255 over 24 runs of row 254 gave a flush of 1,111 cycles, and a run in row 255
-that unites 24 one-pixel roots of row 254 with 24 of the previous frame's
-row 255 (47 folds) gave 1,254 cycles.
+in row 255 over 24 runs of row 254 gives a flush of 1,112 cycles, and a run in
+row 255 that unites 24 one-pixel roots of row 254 with 24 of the previous
+frame's row 255 (47 folds) 1,256 cycles (the testbench's beyond-bounds case,
+``make beyond-bounds-run`` at commit fe6b620; the design review measured
+1,111 and 1,254 with earlier stimuli).
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk with its third register, four reads and a

@@ -42,6 +42,10 @@ commit 34a7462 gave R07's final DEF, netlist, SPEF, LEF and Liberty views
 unchanged (dates aside), and a GDS that KLayout's layout comparison finds
 identical, in 4 minutes 24 seconds.
 
+The listed misses of ``signoff/pending`` (union bursts and last-row flushes
+beyond the measured bounds) are bench scenes since commit fe6b620, run by
+``make beyond-bounds-run``: `beyond-bounds case <beyond_bounds.rst>`_.
+
 RTL freeze
 ----------
 
