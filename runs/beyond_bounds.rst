@@ -26,21 +26,33 @@ record for record and printed:
    ERROR at 4474596 ns: the flush of frame 17 takes 1256 core cycles, more than 1100
    beyond-bounds-run: listed miss, 3 windows with link stall, 2 flushes over the bound (signoff/pending: union_burst_stalls, last_row_flush)
 
-.. table:: Scenes and figures
+.. list-table:: Scenes and figures
+   :header-rows: 1
 
-   ===========================================================  ==============  ===============  ==============
-   scene (frames)                                               bound           commit fe6b620   review figure
-   ===========================================================  ==============  ===============  ==============
-   bar over 24 runs ending a frame, 24 runs in the next row 0   4 runs          76 stall cycles  76
-   (2 to 4)
-   three zones of 14 runs a row over 36 rows (5, 6)             13 runs         53 stall cycles  48
-   ten pairs of 24 runs beside a flush of 250 records (8 to     18 runs         14 stall cycles, 10
-   11)                                                                          flush 975
-   250 records behind a bar in row 255 over 24 runs of row      4 runs in the   flush 1,112      1,111
-   254 (12 to 14)                                               last row
-   250 records behind a run in row 255 uniting 24 roots of      4 runs in the   flush 1,256      1,254
-   row 254 and 24 of the previous frame's row 255 (15 to 18)    last row
-   ===========================================================  ==============  ===============  ==============
+   * - scene (frames)
+     - bound
+     - commit fe6b620
+     - review figure
+   * - bar over 24 runs ending a frame, 24 runs in the next row 0 (2 to 4)
+     - 4 runs
+     - 76 stall cycles
+     - 76
+   * - three zones of 14 runs a row over 36 rows (5, 6)
+     - 13 runs
+     - 53 stall cycles
+     - 48
+   * - ten pairs of 24 runs beside a flush of 250 records (8 to 11)
+     - 18 runs
+     - 14 stall cycles, flush 975
+     - 10
+   * - 250 records behind a bar in row 255 over 24 runs of row 254 (12 to 14)
+     - 4 runs in the last row
+     - flush 1,112
+     - 1,111
+   * - 250 records behind a run in row 255 uniting 24 roots of row 254 and 24 of the previous frame's row 255 (15 to 18)
+     - 4 runs in the last row
+     - flush 1,256
+     - 1,254
 
 The review's stimuli are not kept and recorded neither the zones' row count
 nor the number of pairs; the scenes here take the most that the 512 labels
