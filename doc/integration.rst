@@ -9,9 +9,12 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-Every figure in this document comes from run R13 (commit f04d409), the whole
-sign-off of the closing layout: the sign-off report of that run, and the
-project's own reports and checks on the same build. Figures marked "sign-off" are the
+This document goes with release 1.0 of the block (commit c51632c, tag
+``v1.0``). Every figure in it comes from run R14, the release run: the whole
+sign-off from a clean checkout of that commit, ending SIGNOFF PASS, with the
+project's own reports and checks on the same build. Its layout and views are
+byte for byte those of runs R12 and R13 (the GDS identical in KLayout's
+comparison). Figures marked "sign-off" are the
 sign-off command's, with its own extraction. The others are the flow's, with
 the parasitics that the SPEF view holds.
 
@@ -110,7 +113,7 @@ in both or in neither. ``make handoff-sdc-check-fails`` shows that it refuses
 an SDC with the spot_valid output budget removed and the spot_ready budget
 changed, and a session whose SPEF cannot be read.
 
-.. table:: Worst port slacks with the hand-off SDC and with the project's constraints (run R13)
+.. table:: Worst port slacks with the hand-off SDC and with the project's constraints (run R14)
 
    =====  ======  ============  =========  =========  =============  =========  =========
    mode   corner  setup port    hand-off   project    hold port      hand-off   project
@@ -139,7 +142,7 @@ top reaches those pins through TopVia2 from its TopMetal2 straps.
 Clocks
 ======
 
-.. table:: Insertion delay of the register trees (run R13, clock report)
+.. table:: Insertion delay of the register trees (run R14, clock report)
 
    ==========  ======  ====================  =======  ======
    clock       corner  min to max            mean     skew
@@ -164,7 +167,7 @@ to 2.352 ns (slow) and 0.963 to 1.026 ns (fast).
 In shift mode scan_clk reaches every flop through a trunk of its own and the
 clock multiplexers into the three trees.
 
-.. table:: Insertion delay of scan_clk in shift mode (run R13, flow's final report)
+.. table:: Insertion delay of scan_clk in shift mode (run R14, flow's final report)
 
    ==============  ====================  ====================
    tree            slow                  fast
@@ -229,7 +232,7 @@ clock domain, and no chain inverts the shifted bits. pix_ready and spot_valid
 stay low while test_mode is 1, so the receivers and the packer see no
 transfers during test.
 
-.. table:: Scan chains (run R13, scan chain view)
+.. table:: Scan chains (run R14, scan chain view)
 
    =============  ========  ==========
    chain          domain    flops
@@ -241,3 +244,31 @@ transfers during test.
    =============  ========  ==========
 
 A full load therefore takes 1,772 scan_clk cycles, 70.9 us at 25 MHz.
+
+Limits of release 1.0
+=====================
+
+The release carries three open items, each with its figure; the top should
+plan for them.
+
+* Link backpressure beyond the measured bounds. Inside the bounds of the
+  specification's throughput section (pairs of rows of up to 24 runs, three
+  zones of up to 13 runs a row, a bar over at most 4 runs ending a frame,
+  pairs of up to 18 runs beside a flush of 250 records) pix_ready stays high
+  at 250 Mpixel/s. Beyond them pix_ready falls while the resolver's folds
+  drain, and every record stays exact: 76 pix cycles for a bar over 24 runs
+  ending a frame, 53 for three zones of 14 runs a row over 36 rows, 14 for
+  ten pairs of 24 runs beside a 250-record flush (the testbench's
+  beyond-bounds case at commit fe6b620). The pixel receiver must therefore
+  honour pix_ready at all times, as the interface specification requires.
+* Flushes over the 1,100-cycle bound. The bound holds for a last row inside
+  the frame boundary bound (972 cycles with 250 records in run R14's dense
+  run). A bar in row 255 over 24 runs of row 254 gives 1,112 cycles with 250
+  records, and a run in row 255 that unites 24 roots of row 254 with 24 of
+  the previous frame's row 255 gives 1,256 (beyond-bounds case, commit
+  fe6b620). Every record of these cases stays exact; the flush only ends
+  later.
+* Fast-corner insertion delays. The clock windows are set at the slow
+  corner, and the fast-corner delays in the clock table lie below them; the
+  top's trees, built from the same cells, scale with them (ratios within
+  2.0%).

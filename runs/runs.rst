@@ -24,6 +24,7 @@ column.
    `R11 <r11_stopped.rst>`_                    b4dc093  sign-off, stopped     +1.005    0.000     +0.039     n/a       n/a    n/a
    `R12 <r12_closing_signoff.rst>`_            e78d3a6  PASS, lock not read   +0.793    0.000     +0.040     0         0      2,568,489
    `R13 <r13_signoff_lock.rst>`_               f04d409  SIGNOFF PASS          +0.793    0.000     +0.040     0         0      2,568,489
+   `R14 <r14_release.rst>`_                    c51632c  SIGNOFF PASS, 1.0     +0.793    0.000     +0.040     0         0      2,568,489
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's and R10's are areas at
@@ -32,8 +33,9 @@ tool's own estimate with ideal clocks and fan-out wires, R02's is with ideal
 clocks after placement, and from R03 on the figures are the flow's own after
 extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
-sign-off. ``runs/signoff.csv`` holds the figures that R13's sign-off run wrote
-with ``--record``; R12's run wrote the same figures. R07's were written by
+sign-off. ``runs/signoff.csv`` holds the figures that R14's sign-off run, the
+release run of release 1.0, wrote with ``--record``; R12's and R13's runs
+wrote the same figures. R07's were written by
 R07 and again, unchanged, by R08.
 
 Later commits add checks, records and a view, and change no input of the

@@ -11,35 +11,38 @@ tx_clk at 125 MHz (mutually asynchronous), and scan_clk for scan shift. The chip
 top places it four times, with the pixel receiver on the west and the spot
 packer on the east.
 
-**Release 1.0.** This commit, tagged `v1.0`, is release 1.0 of the block. Its
-release run, R14, is `make signoff SIGNOFF_FLAGS=--record` in one command from
-a clean checkout of this commit, followed by `make views` in that build; its
-record and row go into [runs/](runs/runs.rst). This commit changes no input of
-the layout after run R13 (commit f04d409), and the figures below are R13's
-until the release run's record lands. The release carries the open items of
-`signoff/pending`, listed under "What is closed and what is open".
+**Release 1.0** is commit c51632c, tagged `v1.0`. Its release run, R14, ran
+`make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
+that commit and ended **SIGNOFF PASS** with every own check passing; `make
+views` in the same build then found every view up to date. The figures below
+are R14's ([record](runs/r14_release.rst)). The release carries the three open
+items of `signoff/pending`, each with its figure and its reason under "What
+is closed and what is open": union bursts beyond the measured bounds, last-row
+flushes beyond the flush bound, and the fast-corner insertion delays. Commits
+after c51632c add the beyond-bounds case (a listed miss that reproduces the
+first two items' figures), records and documents, and change no input of the
+layout.
 
 ![routed dace_spf](doc/images/dace_spf.png)
 
-The routed block (runs R12 and R13, the same layout): run-list banks on the
+The routed block (runs R12 to R14, the same layout): run-list banks on the
 north and south edges, the parent-table copies and two moment macros in the
 centre, each pair 2.52 um apart, the pixel port on the west and the spot port
 on the east.
 
 ## Targets and results
 
-The figures come from run R13: `make signoff SIGNOFF_FLAGS=--record` in one
-command from a clean checkout of commit f04d409, which built synthesis to GDS
-and the views, ran the whole sign-off and then the project's own checks
-(records in [runs/](runs/runs.rst), sign-off figures in `runs/signoff.csv`).
-Run R12, the same command at commit e78d3a6 (same RTL and flow), built a
-layout, netlist, parasitics and views identical to R13's and gave the same
-figures; its record holds the reading of the worst paths, the layout picture
-and the congestion map. Commits after f04d409 add records and documents and
-one testbench scene (commits 348723b and ba1e51a, review finding FR-4), and
-change no input of the layout; at commit ba1e51a the sign-off's lock, bench
-and coverage groups passed when run alone, and the CI run's function groups
-(mutants among them) passed on the final commit. The whole sign-off run ended **SIGNOFF PASS**:
+The figures come from run R14, the release run: `make signoff
+SIGNOFF_FLAGS=--record` in one command from a clean checkout of commit
+c51632c, which built synthesis to GDS and the views, ran the whole sign-off
+and then the project's own checks (records in [runs/](runs/runs.rst),
+sign-off figures in `runs/signoff.csv`). Runs R12 and R13, the same command
+at commits e78d3a6 and f04d409 (same RTL, constraints and flow), built the
+same layout, netlists, parasitics and views and gave the same figures; R12's
+record holds the reading of the worst paths, the layout picture and the
+congestion map. The release commit's bench includes the dense run's last-row
+scene (frames 12 to 15, review finding FR-4), which R12 and R13 did not run.
+The whole sign-off run ended **SIGNOFF PASS**:
 every check passed or had nothing to judge (frozen, rebuilt, levels, faults
 and record are N/A with their reasons), the locked limits, DRC and LVS
 included, and all own checks passed. Timing figures marked "flow" are the
@@ -51,24 +54,24 @@ below, and those that the sign-off's checks do not judge stand in
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.793 ns (func, slow, flow), +0.723 ns (sign-off) | R13 | met |
-| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.040 ns (func, fast, flow), +0.035 ns (sign-off); SRAM inputs +0.110 ns | R13 | met |
-| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.507 to 2.726 ns; 1.954 to 2.000 ns; 1.932 to 1.936 ns | R13 (clock report) | met |
-| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.081 to 1.175, 0.820 to 0.848, 0.819 to 0.821 ns; ratios agree within 2.0% | R13 (clock report) | ratio met, absolute window open by design |
-| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.219 (0.486 with the macro pins), 0.047, 0.005 ns at slow | R13 (clock report) | met |
-| hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R13 (hold report) | met |
-| port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R13 | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds; 66 in the overflow run, all while pix_ready is low around its pix resets | bench, R13 | met inside the bounds; beyond them open, see below |
-| flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run, bench group alone at ba1e51a) | bench, R13 | met |
-| outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,871 um2 | R13 (goals) | met |
-| starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R13 (utilization) | met |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, abstract check, sign-off routing) | R13 | met |
-| static IR drop | 3% per rail | 0.083% on the worse rail (VSS, 0.997 mV), fed over the block's TopMetal1 pins | R13 | met at block level |
-| power | no limit, reported | 36.4 mW, 12.5 mW of it in the clocks, at the typical corner with the workload's activity | R13 | reported |
-| size | about 31,000 cells, ten SRAMs | 48,218 cells at RUNS_PER_ROW = 24 (11,787 registers), ten SRAMs | R13 (synthesis) | over the estimate, within the 62,000-cell limit |
-| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules on the GDS with the macros' own layout find no marker | R13 | met |
+| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.793 ns (func, slow, flow), +0.723 ns (sign-off) | R14 | met |
+| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.040 ns (func, fast, flow), +0.035 ns (sign-off); SRAM inputs +0.110 ns | R14 | met |
+| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.507 to 2.726 ns; 1.954 to 2.000 ns; 1.932 to 1.936 ns | R14 (clock report) | met |
+| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.081 to 1.175, 0.820 to 0.848, 0.819 to 0.821 ns; ratios agree within 2.0% | R14 (clock report) | ratio met, absolute window open by design |
+| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.219 (0.486 with the macro pins), 0.047, 0.005 ns at slow | R14 (clock report) | met |
+| hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R14 (hold report) | met |
+| port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R14 | met |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds; 66 in the overflow run, all while pix_ready is low around its pix resets | bench, R14 | met inside the bounds; beyond them open, see below |
+| flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run) | bench, R14 | met inside the bounds; beyond them open, see below |
+| outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,871 um2 | R14 (goals) | met |
+| starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R14 (utilization) | met |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, abstract check, sign-off routing) | R14 | met |
+| static IR drop | 3% per rail | 0.083% on the worse rail (VSS, 0.997 mV), fed over the block's TopMetal1 pins | R14 | met at block level |
+| power | no limit, reported | 36.4 mW, 12.5 mW of it in the clocks, at the typical corner with the workload's activity | R14 | reported |
+| size | about 31,000 cells, ten SRAMs | 48,218 cells at RUNS_PER_ROW = 24 (11,787 registers), ten SRAMs | R14 (synthesis) | over the estimate, within the 62,000-cell limit |
+| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules on the GDS with the macros' own layout find no marker | R14 | met |
 
-Hold buffers of run R13 by cause and corner, as the hold report splits them
+Hold buffers of run R14 by cause and corner, as the hold report splits them
 (shares of the standard-cell area). A buffer is needed at a corner when the
 worst hold path through it, in either mode, would miss there without its
 delay; the rest is margin that the repair added.
@@ -107,7 +110,7 @@ request and handshake, so no lone reset edge reaches the parser's
 configuration or the output register; the phases run asserts each reset
 before, at and after the edges that take a configuration payload and that
 load a spot word. The four mutant survivors of R07 and R08, and the same four
-changes among R12's and R13's draw, are recorded with the reason why no port
+changes among the draws of R12 to R14, are recorded with the reason why no port
 can show them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
 The equivalence job of the CI flow lets the netlist take any value where the
@@ -124,24 +127,35 @@ RTL freeze is declared at commit bc58e4e. Each RTL change since names its
 reason (the pending row union_burst_stalls, review finding FR-3, and the two
 reset-domain crossings of the specification) in its commit.
 
-Open, each with its figure (also in `signoff/pending` where the sign-off's
-checks do not judge it):
+Open, each with its figure. The first three are the rows of
+`signoff/pending`, which the sign-off's checks do not judge, and release 1.0
+carries them:
 
-- Union bursts beyond the measured bounds still hold the link: a bar over 24
-  runs ending a frame stalls 76 pix cycles, three zones of 14 runs a row 48,
-  and pairs of 24 runs beside a 250-record flush 10 (R10). Back-to-back folds
-  issue every six cycles, because a fold holds its piece places until its
-  merge. Review finding FR-4's larger last-row bars (a flush of 1,111 and
-  1,254 cycles with 250 records) lie outside the flush bound and were
-  measured with private stimuli only; its case inside the bound is a scene of
-  the dense run (972 cycles, the sign-off's bench group alone at commit
-  ba1e51a, after R13).
-- The fast-corner insertion delays (1.081 to 1.175, 0.820 to 0.848 and 0.819
-  to 0.821 ns, R13) lie below the slow-corner windows, as the specification
-  expects of these cells; the absolute fast-corner window stays open with
-  these figures.
+- union_burst_stalls. Union bursts beyond the measured bounds still hold the
+  link: a bar over 24 runs ending a frame stalls 76 pix cycles, three zones
+  of 14 runs a row over 36 rows 53, and ten pairs of 24 runs beside a
+  250-record flush 14, with every record exact (the beyond-bounds case,
+  `make beyond-bounds-run`, a listed miss that fails while they stall, at
+  commit fe6b620). Back-to-back folds issue every six cycles, because a fold
+  holds its piece places until its merge. The release carries it because
+  three attempts on the fold queue (R10) reached the bounds above and not
+  beyond; freeing the piece places before the merge is a change of the
+  resolver's ordering that the release does not take.
+- last_row_flush. Review finding FR-4's larger last-row bars lie outside the
+  flush bound: with 250 records, a bar in row 255 over 24 runs of row 254
+  takes a flush of 1,112 cycles, and a run in row 255 uniting 24 roots of
+  row 254 with 24 of the previous frame's row 255 1,256 (beyond-bounds case,
+  commit fe6b620). The frame end waits for the last row's folds at six
+  cycles each, the same cause as above, so the release carries it with the
+  bound stated for a last row inside the frame boundary bound, where the
+  dense run takes 972 cycles (R14).
+- insertion_fast_corner. The fast-corner insertion delays (1.081 to 1.175,
+  0.820 to 0.848 and 0.819 to 0.821 ns, R14) lie below the slow-corner
+  windows, as the specification expects of these cells; no tree of these
+  cells fits both corners' absolute windows, so the release carries the
+  figures, with the ratio rule met within 2.0%.
 - The block is 48,218 cells against the plan's estimate of about 31,000,
-  with 11,787 registers against about 6,400 (R13).
+  with 11,787 registers against about 6,400 (R14).
 - Two bench scenes that catch loader mutants depend on label numbering and
   cycle timing, which the ports do not show.
 - The block's own share of the chip's IR-drop limit is measured with the
@@ -172,6 +186,7 @@ with a pass and fail count.
 | `make congestion-map` | the global router's congestion map of the clock-tree layout |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
+| `make beyond-bounds-run` | the patterns beyond the measured bounds on the RTL, a listed miss: it prints each scene's stall cycles and flush length and fails while they miss, and names any other failure as unexpected |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
