@@ -1091,11 +1091,11 @@ its k + 1 cycles of unions and k - 1 folds at 6 cycles. Within the frame
 boundary condition of `Throughput`_ (k <= 4) this adds at most about 25
 cycles to the quiet case, and the first record read and the crossings take
 about 47 cycles (the workload run's longest flush is 916 cycles for 235
-records and a trailer in runs R12 and R13, against 869 cycles of words at
+records and a trailer in runs R12 to R14, against 869 cycles of words at
 the port). The bound is therefore stated for a last row inside that
 condition. The dense run of the testbench holds a flush of 250 records
 behind a bar over four runs in row 255 to the bound, and it takes 972
-cycles (the sign-off's bench group alone at commit ba1e51a).
+cycles (the sign-off's bench group alone at commit ba1e51a, and release run R14).
 
 Larger bars in the last row are outside the bound. With 250 records, a bar
 in row 255 over 24 runs of row 254 gives a flush of 1,112 cycles, and a run in
@@ -1119,7 +1119,7 @@ next frame took 1,152 cycles. With it they take 975.
 
 Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
 pace. The workload run of the testbench measures 916 core cycles for its
-longest flush, which sends 235 spot records (runs R12 and R13).
+longest flush, which sends 235 spot records (runs R12 to R14).
 
 Size
 ====
@@ -1162,7 +1162,7 @@ that the plan did not count.
 The fold queue of 24 entries, the emitter's share and the FIFOs' clear
 handshakes added 280 registers, while clock gates in place of the
 accumulator's hold multiplexers and the record registers' dropped pad bits
-removed more cells than the additions brought. The RTL of runs R12 and R13
+removed more cells than the additions brought. The RTL of runs R12 to R14
 synthesizes to 48,228 cells with the ten macros (48,218 without them, the
 sign-off's count) and 11,787 registers.
 
@@ -1257,7 +1257,7 @@ With a tie cell for each pin, the repairs after global placement merged
 neighbours up to the fanout bound, with no bound on distance and 2,177 tie
 cells left with one pin, which gave 3,320 tie cells in the layout of run R08.
 
-The RTL of runs R12 and R13 ties 10,938 pins. The floorplan counts 1,369
+The RTL of runs R12 to R14 ties 10,938 pins. The floorplan counts 1,369
 shared tie cells and 1.094 mm\ :sup:`2` of standard cells with scan flops,
 and the die is 2,788.32 x 1,742.58 um (4,858,871 um\ :sup:`2`, 1.600:1),
 within the outline of 4,983,200 um\ :sup:`2` that the frozen RTL set. After
