@@ -516,6 +516,16 @@ def zones(first_row, rows, runs):
     return shapes
 
 
+def last_row_bar(runs):
+    # one-pixel runs four columns apart in row 254, ending at column 255, and a bar in row 255 over them
+    bar = 255 - 4 * (runs - 1)
+    return [(bar, bar, 254, 254, 3000, 0, 4, 0, runs, 1), (bar, 255, 255, 255, 3000)]
+
+
+# 250 spots of 2 x 2 pixels, rows 2 to 198
+SQUARES = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
+
+
 def stall_free(program, number, picture):
     program.frame(number, picture, actions={0: lambda: program.line('stall_limit 0')})
 
@@ -537,15 +547,13 @@ def dense():
     program.line('stall_end')
 
     # a bar in row 255 over four runs of row 254, at the frame boundary bound
-    bar = 255 - 4 * 3
-    last_row_bar = [(bar, bar, 254, 254, 3000, 0, 4, 0, 4, 1), (bar, 255, 255, 255, 3000)]
-    stall_free(program, 6, program.picture(last_row_bar, 9, 1106))
+    bounded_bar = last_row_bar(4)
+    stall_free(program, 6, program.picture(bounded_bar, 9, 1106))
     program.frame(7, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, 24, 1)], 9, 1107))
     program.frame(8, empty)
     program.line('stall_end')
 
-    squares = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
-    program.frame(9, program.picture(squares, 9, 1109))
+    program.frame(9, program.picture(SQUARES, 9, 1109))
     program.frame(10, empty)
     stall_free(program, 11, program.picture(pairs(0, 14, 18), 9, 1111))
     program.bound_flush(FLUSH_BOUND)
@@ -554,8 +562,8 @@ def dense():
     # of frame 14's last row and must still end within the bound. The stall limit of frame 11 holds to the end,
     # over the flush of frame 11's pairs during frame 12.
     program.frame(12, empty)
-    program.frame(13, program.picture(squares, 9, 1113))
-    program.frame(14, program.picture(last_row_bar, 9, 1114))
+    program.frame(13, program.picture(SQUARES, 9, 1113))
+    program.frame(14, program.picture(bounded_bar, 9, 1114))
     program.frame(15, empty)
     program.bound_flush(FLUSH_BOUND)
     program.end_of_series()
@@ -586,8 +594,7 @@ def beyond():
     program.frame(1, empty)
 
     # a bar in row 255 over 24 runs of row 254 ending a frame, then a row of 24 runs opening the next
-    bar = 255 - 4 * (RUNS_PER_ROW - 1)
-    wide_bar = [(bar, bar, 254, 254, 3000, 0, 4, 0, RUNS_PER_ROW, 1), (bar, 255, 255, 255, 3000)]
+    wide_bar = last_row_bar(RUNS_PER_ROW)
     stall_free(program, 2, program.picture(wide_bar, 9, 1202))
     program.frame(3, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1203))
     program.frame(4, empty)
@@ -599,9 +606,8 @@ def beyond():
     program.line('stall_end')
 
     # pairs of 24 runs beside a flush of 250 records
-    squares = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
     program.frame(7, empty)
-    program.frame(8, program.picture(squares, 9, 1208))
+    program.frame(8, program.picture(SQUARES, 9, 1208))
     program.frame(9, empty)
     stall_free(program, 10, program.picture(pairs(0, 10, 24), 9, 1210))
     program.bound_flush(FLUSH_BOUND)
@@ -609,19 +615,20 @@ def beyond():
     program.line('stall_end')
 
     # 250 records closing behind the bar over 24 runs in row 255
-    program.frame(12, program.picture(squares, 9, 1212))
+    program.frame(12, program.picture(SQUARES, 9, 1212))
     program.frame(13, program.picture(wide_bar, 9, 1213))
     program.frame(14, empty)
     program.bound_flush(FLUSH_BOUND)
 
     # 250 records closing behind a run in row 255 that unites 24 roots of row 254 with 24 of the previous frame's
     # row 255: 47 folds in the last row
+    # row 255 of the previous frame holds 24 runs two columns left of those of row 254, and the run in row 255
+    # starts at the first of them
     program.frame(15, empty)
-    left = bar - 2
-    previous_row = [(left, left, 255, 255, 3000, 0, 4, 0, RUNS_PER_ROW, 1)]
-    program.frame(16, program.picture(squares + previous_row, 9, 1216))
-    program.frame(17, program.picture([(bar, bar, 254, 254, 3000, 0, 4, 0, RUNS_PER_ROW, 1),
-                                       (left, 255, 255, 255, 3000)], 9, 1217))
+    runs_254, bar_255 = wide_bar
+    left = bar_255[0] - 2
+    program.frame(16, program.picture(SQUARES + [(left, left, 255, 255, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1216))
+    program.frame(17, program.picture([runs_254, (left, 255, 255, 255, 3000)], 9, 1217))
     program.frame(18, empty)
     program.bound_flush(FLUSH_BOUND)
     program.end_of_series()
