@@ -33,39 +33,40 @@ endef
 # $(call netlist_edit,CASE,NETLIST,EDITED NETLIST)
 netlist_edit = python3 tests/netlist_edit.py --case $(1) --netlist $(2) --chains $(CHECKS)/chains.svh --output $(3)
 
-# the saturation case on the RTL: 17 full frames, beyond the time that the bench's runs share in the sign-off;
-# the testbench's core clock period is the first clock's, as in the bench's own runs
+# testbench cases run on the RTL outside the bench's runs in the sign-off: the saturation cases (17 full frames,
+# beyond the time that those runs share) and the beyond-bounds case; the testbench's core clock period is the first
+# clock's, as in the bench's own runs
 BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
-# $(call saturation_run,TEST,LOG)
-define saturation_run
+# $(call rtl_case_run,TEST,LOG)
+define rtl_case_run
 @mkdir -p $(CHECKS) $(LOGS)
-@printf '%s\n' $(RTL_FILES) tb/dace_spf_tb.sv $(NETLIST_MODELS) > $(CHECKS)/saturation.f
+@printf '%s\n' $(RTL_FILES) tb/dace_spf_tb.sv $(NETLIST_MODELS) > $(CHECKS)/rtl_case.f
 @echo "simulator: dace_spf_tb +test=$(1) on the RTL"
-@$(call simulate_rtl,dace_spf_tb,$(CHECKS)/saturation.f,+test=$(1) +period_ns=$(BENCH_PERIOD_NS)) > $(2) 2>&1; echo $$? > $(2).status
+@$(call simulate_rtl,dace_spf_tb,$(CHECKS)/rtl_case.f,+test=$(1) +period_ns=$(BENCH_PERIOD_NS)) > $(2) 2>&1; echo $$? > $(2).status
 @grep -E "flushes|ERROR|BENCH" $(2) | tail -4
 endef
 
 saturation-run: tests/cases/saturation.stim tests/cases/saturation.exp
-	$(call saturation_run,saturation,$(LOGS)/saturation_run.log)
+	$(call rtl_case_run,saturation,$(LOGS)/saturation_run.log)
 	@test "$$(cat $(LOGS)/saturation_run.log.status)" = 0 && grep -q "^BENCH PASS" $(LOGS)/saturation_run.log \
 	  && ! grep -qE "^BENCH FAIL|^ERROR" $(LOGS)/saturation_run.log
 
 # the run must refuse the saturated record when the saturation flag is not expected
 saturation-run-fails: tests/cases/saturation_unflagged.stim tests/cases/saturation_unflagged.exp
-	$(call saturation_run,saturation_unflagged,$(LOGS)/saturation_run_fails.log)
+	$(call rtl_case_run,saturation_unflagged,$(LOGS)/saturation_run_fails.log)
 	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_run_fails.log; \
 	  then echo "the saturation run refused the record without its flag, as it must"; \
 	  else echo "the saturation run passed a record against a wrong flag"; exit 1; fi
 
 # two spots below 2^20 - 1 pixels each, whose fold passes it, over 17 full frames
 saturation-fold-run: tests/cases/saturation_fold.stim tests/cases/saturation_fold.exp
-	$(call saturation_run,saturation_fold,$(LOGS)/saturation_fold_run.log)
+	$(call rtl_case_run,saturation_fold,$(LOGS)/saturation_fold_run.log)
 	@test "$$(cat $(LOGS)/saturation_fold_run.log.status)" = 0 && grep -q "^BENCH PASS" $(LOGS)/saturation_fold_run.log \
 	  && ! grep -qE "^BENCH FAIL|^ERROR" $(LOGS)/saturation_fold_run.log
 
 # the run must refuse the folded record when the saturation flag is not expected
 saturation-fold-run-fails: tests/cases/saturation_fold_unflagged.stim tests/cases/saturation_fold_unflagged.exp
-	$(call saturation_run,saturation_fold_unflagged,$(LOGS)/saturation_fold_run_fails.log)
+	$(call rtl_case_run,saturation_fold_unflagged,$(LOGS)/saturation_fold_run_fails.log)
 	@if grep -q "^BENCH FAIL" $(LOGS)/saturation_fold_run_fails.log && ! grep -q "^BENCH PASS" $(LOGS)/saturation_fold_run_fails.log; \
 	  then echo "the fold saturation run refused the record without its flag, as it must"; \
 	  else echo "the fold saturation run passed a record against a wrong flag"; exit 1; fi
@@ -76,7 +77,7 @@ saturation-fold-run-fails: tests/cases/saturation_fold_unflagged.stim tests/case
 # the own checks. It prints every window's stall count and every bounded flush, and names a failure of any other
 # kind (a wrong record, a time-out) as unexpected.
 beyond-bounds-run: tests/cases/beyond.stim tests/cases/beyond.exp
-	$(call saturation_run,beyond,$(LOGS)/beyond_bounds_run.log)
+	$(call rtl_case_run,beyond,$(LOGS)/beyond_bounds_run.log)
 	@log=$(LOGS)/beyond_bounds_run.log; grep -E "^flush of frame|^ERROR" $$log; \
 	  if test "$$(cat $$log.status)" = 0 && grep -q "^BENCH PASS" $$log && ! grep -q "^ERROR" $$log; \
 	  then echo "beyond-bounds-run: every pattern beyond the bounds met the requirement"; exit 0; fi; \
