@@ -35,8 +35,8 @@ extraction (worst setup slack at the slow corner, worst hold slack at the fast
 corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off. ``runs/signoff.csv`` holds the figures that R14's sign-off run, the
 release run of release 1.0, wrote with ``--record``; R12's and R13's runs
-wrote the same figures. R07's were written by
-R07 and again, unchanged, by R08.
+wrote the same figures. Before them the file held R07's figures, which R08
+wrote again unchanged.
 
 Later commits add checks, records and a view, and change no input of the
 layout in a way that shows in it: ``make gds views`` from a clean checkout of

@@ -68,7 +68,7 @@ below, and those that the sign-off's checks do not judge stand in
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified (floorplan check, abstract check, sign-off routing) | R14 | met |
 | static IR drop | 3% per rail | 0.083% on the worse rail (VSS, 0.997 mV), fed over the block's TopMetal1 pins | R14 | met at block level |
 | power | no limit, reported | 36.4 mW, 12.5 mW of it in the clocks, at the typical corner with the workload's activity | R14 | reported |
-| size | about 31,000 cells, ten SRAMs | 48,218 cells at RUNS_PER_ROW = 24 (11,787 registers), ten SRAMs | R14 (synthesis) | over the estimate, within the 62,000-cell limit |
+| size | about 31,000 cells, ten SRAMs | 48,218 cells at RUNS_PER_ROW = 24 (11,787 registers), ten SRAMs | R14 (synthesis) | over the first estimate, under the first synthesis at the lowest RUNS_PER_ROW, within the 62,000-cell limit |
 | DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules on the GDS with the macros' own layout find no marker | R14 | met |
 
 Hold buffers of run R14 by cause and corner, as the hold report splits them
@@ -154,8 +154,13 @@ carries them:
   windows, as the specification expects of these cells; no tree of these
   cells fits both corners' absolute windows, so the release carries the
   figures, with the ratio rule met within 2.0%.
-- The block is 48,218 cells against the plan's estimate of about 31,000,
-  with 11,787 registers against about 6,400 (R14).
+- The block is 48,218 cells against the first estimate of about 31,000,
+  with 11,787 registers against about 6,400 (R14). The first synthesis gave
+  49,697 cells at RUNS_PER_ROW = 24, the lowest accepted value, and the core
+  is sized from that synthesis (specification, section Size): hold
+  multiplexers of registers with an enable, the resolver's held sets, and
+  the closed-root maps and four-record output FIFO that the flush bound
+  needs take the cells the estimate did not count.
 - Two bench scenes that catch loader mutants depend on label numbering and
   cycle timing, which the ports do not show.
 - The block's own share of the chip's IR-drop limit is measured with the
