@@ -245,7 +245,8 @@ next, the resolver presents the frame end with the frame's configuration and
 counts to the flush. It presents the frame end, and pushes it into the
 operation queue, only when the fold queue is empty, so every fold of the
 frame has been offered to the accumulator before the frame end. It waits
-there while the flush of the previous frame is still running.
+there while the flush of the previous frame is still running. Release 1.1
+lets the frame end pass the queued folds (see `Change for release 1.1`_).
 
 .. table:: Resolver state
 
@@ -413,7 +414,8 @@ writes the result. A fold starts four cycles after an accumulation, and
 never in the cycle before a write, which would take the cycle of its second
 read. The next operation starts six cycles after a fold, because the fold
 holds both places of the piece buffer until its merge and the cycle after
-the merge is its write. The arithmetic,
+the merge is its write. Release 1.1 gives the pieces four places and brings
+this spacing to three cycles (see `Change for release 1.1`_). The arithmetic,
 including the span cut that sends a record out as a truncated piece, is
 given under `Moment arithmetic`_.
 
@@ -1025,7 +1027,8 @@ make the resolver wait, and pix_ready falls while the input FIFO is full. The
 wait lasts at most 6 cycles for each fold of one bar and ends when its
 folds have drained, so the link sees backpressure for a bounded time, and no
 run or record is lost or changed. This remains an open item against the
-requirement that the link sees no backpressure.
+requirement that the link sees no backpressure. The bounds of release 1.1
+are given under `Link bounds of release 1.1`_.
 
 The testbench checks the pair bound with no link stall cycle allowed, on a
 frame that follows an empty frame and is followed by one (the ``dense`` run).
@@ -1097,7 +1100,8 @@ condition. The dense run of the testbench holds a flush of 250 records
 behind a bar over four runs in row 255 to the bound, and it takes 972
 cycles (the sign-off's bench group alone at commit ba1e51a, and release run R14).
 
-Larger bars in the last row are outside the bound. With 250 records, a bar
+Larger bars in the last row are outside the bound of release 1.0 (release
+1.1 removes the condition, see `Flush bound of release 1.1`_). With 250 records, a bar
 in row 255 over 24 runs of row 254 gives a flush of 1,112 cycles, and a run in
 row 255 that unites 24 one-pixel roots of row 254 with 24 of the previous
 frame's row 255 (47 folds) 1,256 cycles (the testbench's beyond-bounds case,
@@ -1120,6 +1124,280 @@ next frame took 1,152 cycles. With it they take 975.
 Beyond 250 spots, or with spot_ready low, the emitter goes on at the port's
 pace. The workload run of the testbench measures 916 core cycles for its
 longest flush, which sends 235 spot records (runs R12 to R14).
+
+Change for release 1.1
+======================
+
+Release 1.1 changes the fold and frame-end logic of release 1.0 as a
+functional ECO on the 1.0 layout. The sections above describe release 1.0,
+and this section gives what 1.1 changes and the bounds that follow. The
+interface and the records stay as they are.
+
+Cause
+-----
+
+Two rules of 1.0 set the limits that the beyond-bounds case shows.
+
+* Each operation reserves its piece places when it starts, and the piece
+  buffer has two. A fold reserves both and releases them at its merge, four
+  cycles after it starts, and the cycle after the merge is its write. The
+  next operation therefore starts six cycles after a fold, although a fold
+  needs only three macro cycles (two reads and a write).
+* The frame end waits for an empty fold queue, and the next frame's start,
+  its row 0 and the flush's trigger wait behind it. A bar over k runs in
+  row 255 therefore holds the link for its unions and all its k - 1 folds,
+  and the flush starts only once they are written.
+
+The six-cycle spacing sets the in-frame limits (three zones of 14 runs,
+pairs beside a flush), and the frame-end wait sets the frame-boundary limit
+and both last-row flushes. Releasing a fold's places early when record b
+needs no cut does not shorten the spacing by itself, because the test on
+record b is known only three cycles after the fold starts and a fold
+started then still needs two places while the first fold holds the place
+for record a. The change therefore gives the pieces enough places for two
+folds in flight, and lets the frame end pass the folds.
+
+Piece queue
+-----------
+
+The two-place piece buffer becomes a piece queue of four places, written
+and read in order. Each operation reserves at its start one place for each
+piece it can cut (one for an accumulation, two for a fold), so a piece still
+never waits inside the pipeline, and an operation starts only while enough
+places are free. A reserved place that stays empty is released in the
+cycle after the operation's merge, and a used place when the flush takes its
+piece.
+
+The fold register keeps record b only for the merge. A fold that cuts record
+b copies it from the fold register into the queue at the merge, so the next
+fold can load the register three cycles later. When a fold cuts both records,
+record a takes the first of its two places and record b the second, so
+pieces leave a before b as in 1.0.
+
+The places are written at the merge of the operation that reserved them,
+whether or not it cuts, from the record read (record a, or the record an
+accumulation adds to) and from the fold register. Whether a place holds a
+piece is set one cycle later from the registered cut results. The cut test
+therefore drives only flag registers, and the forwarding multiplexer and
+the merge logic, the block's longest paths, keep their 1.0 structure. The
+queue offers its oldest piece to the flush one cycle after the cut, one
+cycle later than in 1.0.
+
+With four places a fold can start while the previous fold still holds its
+two, so back-to-back folds start every three cycles, and any operation can
+start three cycles after a fold. The other spacings stay as in 1.0: two
+cycles after an accumulation, four from an accumulation to a fold, and never
+in the cycle of a write. The frame end marker still completes only when
+every earlier operation is written and the queue is empty.
+
+Frame end ahead of the folds
+----------------------------
+
+At the end of a frame that the next frame continues (not a series end), the
+resolver presents the frame end after its last parent write, whatever the
+fold queue holds. The folds queued at that moment are the folds of the
+closed frame. The accumulations ahead of the frame end in the operation
+queue belong to the closed frame too. The frame end is kept apart from the
+operation queue as the pending frame end, with the closed frame's number
+and span, and the resolver goes on with the next frame's start and rows.
+
+The accumulator is offered operations in this order.
+
+#. The closed frame's accumulations, in their order, with the closed
+   frame's number and span.
+#. The pending frame end, as soon as no closed-frame accumulation or fold
+   is queued, ahead of every later operation.
+#. The next frame's accumulations, in their order, as in 1.0, except that an
+   accumulation whose label is record a of a queued closed-frame fold is
+   held until no such fold is queued.
+#. The folds, in their order, the closed frame's with its number and span
+   and later ones with the frame's own. The fold queue's head is offered
+   while the operation queue is empty and no run waits in the resolver, as in
+   1.0, and also while the fold queue is full or the operation queue's head
+   is held, so a held accumulation never waits for a fold that waits for it.
+
+The held test compares the label of each operation entering the queue, and
+then of each entry in every cycle, with record a of every queued
+closed-frame fold, and registers the result with the entry. An entry is
+therefore held from the cycle it enters, and released at most one cycle
+after its last matching fold has been taken. The closed set only shrinks
+once the frame end has been presented, so the registered result is never
+too late to hold. A fold that has been taken is ahead of the accumulation in
+the accumulator's own order, which forwards its result as for any two
+operations on one label.
+
+The frame end stays pending until the accumulator has completed it. A second
+frame end waits while one is pending. This never stalls in
+practice, since the closed folds drain in at most 24 folds of three cycles
+and a frame lasts at least 16,384 cycles.
+
+At a series end the frame end keeps the 1.0 rule and waits for an empty fold
+queue. The flush at a series end emits every open root and frees every
+non-root of the closed frame, so no fold of that frame may still be queued.
+
+Pieces by frame
+---------------
+
+An accumulation of the next frame can start, and cut a piece, before the
+pending frame end is complete. The resolver marks each operation that it
+offers while a frame end is pending and that belongs to the next frame, and
+the accumulator counts the pieces of marked operations apart. When the
+frame end completes, it reports the unmarked count as the closed frame's,
+and the marked count becomes the start of the next frame's count. Such a
+piece can reach the port before the closed frame's trailer, which the record
+order allows, since it comes after the trailer of the frame before.
+
+Emitter start
+-------------
+
+The flush starts when the resolver presents the frame end, as in 1.0, and
+its emitter now starts reading at once. At a series end it still waits until
+the accumulator reports the frame complete. The trailer waits for that
+report in every case, so it still counts every piece of the frame.
+
+Order and exactness
+-------------------
+
+The records and pieces stay as the issue order makes them, for these
+reasons.
+
+* Within one frame the order rules of 1.0 hold unchanged. Folds keep their
+  order, a fold starts after every accumulation issued before it, and an
+  accumulation that overtakes the fold of b into a goes to a or an unrelated
+  label.
+* An accumulation of the next frame can overtake only closed-frame folds.
+  It never goes to label b of such a fold, since b is a live non-root, which
+  no run names and which the pool does not hand out before the sweep after
+  the next frame. It never goes to label a of such a fold, since it is held
+  until those folds have left. Any other label is a record that no queued
+  closed-frame fold touches, so the overtaking changes no record.
+* A fold chain that crosses the frame boundary (a fold of b into a in the
+  closed frame, then of a into c in the next) keeps its order in the fold
+  queue, and an accumulation into c is not held by the first fold, whose
+  record a is not c. It overtakes the second fold under the same-frame rule.
+* The emitter reads only roots that the closed frame did not touch (at a
+  series end it waits for the report). Every fold and accumulation of the
+  closed frame writes a root that the closed frame named, and the next
+  frame's operations reach only roots that it names or new labels, so the
+  emitter never reads a record that a queued operation will change.
+* Label b of a closed-frame fold keeps the link tag of the closed frame. The
+  flush of the closed frame frees only non-roots with other tags, and the
+  next frame end, whose flush frees b, waits until the pending frame end is
+  complete, which is after every closed-frame fold.
+* A core reset empties both queues and the pending frame end with the rest
+  of the core state. A pix reset ends the frame through the frame end of its
+  kind, so its folds drain either as closed-frame folds or, where that kind
+  ends the series, ahead of the frame end as in 1.0.
+
+Link bounds of release 1.1
+--------------------------
+
+In the changed design an accumulation takes two cycles of the accumulator,
+a fold three, and the first fold after an accumulation two more. A waiting
+emitter read takes about one cycle in four. The three conditions of
+`Throughput`_ become the following.
+
+The budget of a row is 2 cycles an accumulation and 3 a fold, within 117.76
+cycles, with the emitter's reads beside a flush. The burst condition becomes
+
+   (k + 1) + 3 max(0, Q + k - 1 - FOLD_QUEUE_DEPTH - 1) + 2m - 0.46 m p <= 29.
+
+At a frame boundary the resolver is held only for the last bar's k + 1
+cycles of unions, and the closed folds drain beside the next frame's row 0,
+whose accumulations come first. A bar over k runs ending a frame is free of
+backpressure for k + 1 <= 29, that is for every bar up to RUNS_PER_ROW runs,
+with up to RUNS_PER_ROW runs in row 0 (2 x 24 + 3 x 23 + 2 = 119 cycles of
+work within the row time of 117.76 cycles and the 29 cycles that the input
+FIFO absorbs). The exception is a row 0 that continues the spot of that bar,
+which needs a spot reaching from row 0 to row 255 of the frame. Its
+accumulation is held until the bar's folds have drained, up to 3 (k - 1)
+cycles, and the link can see backpressure after the operation queue fills.
+
+.. table:: Densest patterns free of link backpressure in release 1.1
+
+   ==================  ===================  ===============  =================
+   pattern             budget               1.0 bound        1.1 bound
+   ==================  ===================  ===============  =================
+   pair of rows        5k + 1 a pair        k = 24, p = 4    k = 24 (RUNS_PER_ROW)
+   three zones         5k + 1 a row         k = 13, p = 4    k = 15, p = 4
+   pair beside a       5k + 1 and about     k = 18, p = 4    k = 24
+   250-record flush    64 reads a pair
+   three zones beside  5k + 1 and about     k = 13           k = 15
+   a flush             32 reads a row
+   bar ending a frame  k + 1 unions         k = 4            k = 24, with 24
+                                                             runs in row 0
+   ==================  ===================  ===============  =================
+
+The three-zone bound of 15 takes the burst condition with no fold of the
+previous bar drained when the next bar starts (Q = k - 1), which gives
+7.16 k <= 109. The row budget alone allows k = 23 (116 of 117.76 cycles), so
+the measured bound can lie above 15. Beside a flush the budget gives
+5k + 33 <= 117.76, k = 16, and the burst condition keeps 15.
+
+The beyond-bounds scenes of release 1.0 all lie inside these bounds: the bar
+over 24 runs ending a frame, three zones of 14 runs, ten pairs of 24 runs
+beside the 250-record flush.
+
+The worst case of one run is a run that unites RUNS_PER_ROW roots of the row
+above with RUNS_PER_ROW of the previous frame's row (47 folds). Its unions
+fill the fold queue after 24 cycles, and each of the other 23 waits for a
+fold to start, three cycles each, so the run holds the resolver about
+24 + 3 x 23 + 2 = 95 cycles (1.0: about 164), and the link sees about
+(95 - 29) / 1.84 = 36 pix cycles of backpressure (1.0: about 73). The change
+does not remove this stall. Even a fold queue of 48 entries would leave the
+47 unions at one a cycle, 49 cycles against the 29 that the input FIFO
+absorbs. It remains an open item against the requirement.
+
+Flush bound of release 1.1
+--------------------------
+
+The flush starts when the last row's unions are done and its emitter starts
+at once, so the folds of the last row no longer lengthen it. A bar over k
+runs in row 255 adds its k + 1 cycles of unions, at most 25, against the 23
+cycles that a bar over four runs took in 1.0 (5 cycles of unions and 3 folds
+at 6 cycles). The flush of 250 records behind a bar over up to RUNS_PER_ROW
+runs in row 255 is therefore about that of the dense run, 972 cycles in run
+R14, within the bound without a condition on the last row.
+
+Behind the run with 47 folds in row 255, the frame end waits for its unions
+(about 95 cycles), so the flush of 250 records takes about 972 - 23 + 95 =
+1,044 cycles (1.0: 1,256), within the bound. At a series end the frame end
+waits for the fold queue as in 1.0, and the folds drain at three cycles each,
+so the same run before a series end gives about 1,044 + 3 x 24 = 1,116
+cycles. That case stays outside the bound.
+
+State added
+-----------
+
+.. table:: State added in release 1.1
+
+   =====================  =========  ================================================
+   state                  width      content
+   =====================  =========  ================================================
+   piece places           3 x 241    three more places of the piece queue (with the
+                                     1.0 piece register, four)
+   piece queue control    4, 2, 2    full flags, write and read place
+   place reserved         3          places reserved by operations in flight
+   cut results            2          registered cut tests of records a and b
+   next-frame pieces      16         pieces of marked operations, saturating
+   marked stage           1          marked operation in the compute stage
+   closed folds           24         one flag a fold queue entry
+   pending frame end      1, 2       pending, closed-frame accumulations queued
+   held entries           2          one flag an operation queue entry
+   =====================  =========  ================================================
+
+The pending frame end reuses the 1.0 registers that keep the frame number and
+span of a queued frame end. The addition is about 790 registers and 1,500 to
+2,000 cells, about 4% of the block. The three piece places are most of it.
+
+Tests
+-----
+
+The bench runs the beyond-bounds scenes as runs of their own and prints the
+link stall cycles of their windows and their longest flush, which the
+sign-off of release 1.1 holds to 0 and 1,100 cycles as goals. The scenes of
+the design review of the change are bench cases too, and every 1.0 case
+passes unchanged.
 
 Size
 ====
