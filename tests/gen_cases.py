@@ -526,8 +526,8 @@ def last_row_bar(runs):
 SQUARES = [(2 + 16 * (i % 16), 3 + 16 * (i % 16), 2 + 13 * (i // 16), 3 + 13 * (i // 16), 3000) for i in range(250)]
 
 
-def stall_free(program, number, picture):
-    program.frame(number, picture, actions={0: lambda: program.line('stall_limit 0')})
+def stall_free(program, number, picture, rows=256):
+    program.frame(number, picture, rows=rows, actions={0: lambda: program.line('stall_limit 0')})
 
 
 def dense():
@@ -631,6 +631,90 @@ def beyond():
     program.frame(17, program.picture([runs_254, (left, 255, 255, 255, 3000)], 9, 1217))
     program.frame(18, empty)
     program.bound_flush(FLUSH_BOUND)
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+# The beyond-bounds scenes as bench runs. Their windows and flush bounds are goals (goals beyond): the testbench prints
+# the stall cycles inside the windows and the longest bounded flush as figures, and fails only on a record. Each
+# scene has the frames of the beyond case up to the end of its folds and flush, and the frame after it is cut by a
+# pix reset, which closes the scene's spots and saves most of a frame of run time.
+
+# 16.4 us, more than the longest bounded flush (1,256 cycles, 10.9 us)
+CLOSING_ROWS = 16
+
+
+def beyond_start(name):
+    program = Program(name)
+    program.option('goals beyond')
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 16)
+    return program
+
+
+def cut_window(program):
+    # the window ends ahead of the pix reset, whose release holds pix_ready low for a few cycles
+    program.line('stall_end')
+    program.reset('pix', 200)
+    program.end_of_series()
+
+
+def beyond_boundary():
+    program = beyond_start('beyond_boundary')
+    stall_free(program, 1, program.picture(last_row_bar(RUNS_PER_ROW), 9, 1301))
+    program.frame(2, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1302), rows=CLOSING_ROWS)
+    cut_window(program)
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+def beyond_burst():
+    program = beyond_start('beyond_burst')
+
+    # ten pairs of 24 runs beside a flush of 250 records
+    program.frame(1, program.picture(SQUARES, 9, 1401))
+    program.frame(2, program.picture([], 9, 1402))
+    stall_free(program, 3, program.picture(pairs(0, 10, 24), 9, 1403), rows=24)
+    program.bound_flush(FLUSH_BOUND)
+    cut_window(program)
+    program.drain()
+
+    # three zones of 14 runs a row over 36 rows; they follow the pairs because their first runs, in row 100, lie
+    # past the rows in which the labels freed by the cut may still be on their way
+    stall_free(program, 10, program.picture(zones(100, 36, 14), 9, 1410), rows=140)
+    cut_window(program)
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+def beyond_flush():
+    program = beyond_start('beyond_flush')
+    empty = program.picture([], 9, 1501)
+    wide_bar = last_row_bar(RUNS_PER_ROW)
+
+    # 250 records closing behind the bar over 24 runs in row 255
+    program.frame(1, program.picture(SQUARES, 9, 1502))
+    program.frame(2, program.picture(wide_bar, 9, 1503))
+    program.frame(3, empty, rows=CLOSING_ROWS)
+    program.bound_flush(FLUSH_BOUND)
+    program.reset('pix', 200)
+    program.end_of_series()
+    program.drain()
+
+    # 250 records closing behind a run in row 255 that unites 24 roots of row 254 with 24 of the previous frame's
+    # row 255
+    runs_254, bar_255 = wide_bar
+    left = bar_255[0] - 2
+    program.frame(10, program.picture(SQUARES + [(left, left, 255, 255, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1510))
+    program.frame(11, program.picture([runs_254, (left, 255, 255, 255, 3000)], 9, 1511))
+    program.frame(12, empty, rows=CLOSING_ROWS)
+    program.bound_flush(FLUSH_BOUND)
+    program.reset('pix', 200)
     program.end_of_series()
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
@@ -1003,7 +1087,7 @@ def write_unflagged(name, flushes):
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
-                  saturation_fold, beyond):
+                  saturation_fold, beyond, beyond_boundary, beyond_burst, beyond_flush):
         build()
 
 
