@@ -325,3 +325,93 @@ arbitration and the stated bounds in the specification.
      - Both now say that an accumulation can overtake a queued fold within
        a frame, which changes only the sums of a saturated record.
      - ``saturation_fold``
+
+Release 1.1 change
+==================
+
+The change for release 1.1 (specification, section "Change for release
+1.1") was reviewed before its RTL was written, against the requirements and
+the specification, by working concrete cases through it cycle by cycle:
+back-to-back folds on one root and on a chain of roots, folds whose record b
+or both records need a cut, a fold beside the emitter's reads and at a series
+end, saturation through overlapping folds, core and pix resets in a fold
+burst and during a pending frame end, the label pool running low with
+closed-frame folds queued, the span test on closed-frame folds run in the
+next frame, the frame boundary, the trailer's piece count and the record
+order, and the stated bounds. Figures marked "model" come from a cycle model
+of the review, which reproduced the measured 1.0 figures within 4 stall
+cycles and 5 flush cycles and reads optimistic on the three-zone pattern.
+These cases showed no fault: back-to-back folds on one root and on a chain
+of roots (forwarded at the three-cycle spacing), cut folds apart from CR-1,
+the emitter's reads (it never reads a record that a queued operation
+writes), saturation through overlapping folds (the same record as in issue
+order), core and pix resets, the pool running low, the span tests of
+closed-frame folds, held accumulations (no deadlock), the piece counts by
+frame, the record order (with the fix of CR-4), two frame ends close
+together, series ends, and three zones of 15 runs. The findings CR-1 to
+CR-5 changed the specification before the RTL. The last column reads "open" until its test exists.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 6 38 8 36 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CR-1
+     - With places written and read in order and reserved as a count, an
+       empty place can be released behind a full one. A fold cuts record a
+       but not b, accumulations follow three and seven cycles later, and the
+       flush holds the piece for 8 cycles (two reads in flight, a trailer
+       waiting, or spot_ready low). The third accumulation takes the full
+       place and overwrites the piece, which is lost while the trailer
+       counts it.
+     - serious
+     - The queue holds its pieces without gaps. The merge writes its record
+       into the first place after the held pieces, the next cycle decides
+       from the registered cut whether it is a piece, and a cut record b is
+       written behind it then.
+     - open
+   * - CR-2
+     - The closed folds still fill the fold queue when the next frame
+       starts. A bar over 24 runs in row 0 after a bar over 24 runs ending
+       the frame meets 17 closed folds and holds the resolver about 57
+       cycles, 16 pix cycles of stall (model). Beside a 250-record flush,
+       24 union-free runs in row 0 stall 6.
+     - moderate
+     - The frame-boundary bound is stated for a row 0 without a union burst
+       and without a large flush beside it, with Q taken as the closed folds
+       still queued. The failing cases are named, with their model figures,
+       as outside it.
+     - ``beyond_boundary`` (inside the bound); open for the cases outside
+   * - CR-3
+     - The pairs beside a 250-record flush are limited by the row of runs
+       after a bar, whose accumulations each lose two cycles to an emitter
+       read, not by the fold spacing. At 24 runs the model gives 12 stall
+       cycles, as in 1.0, so the beyond-bounds scene of ten pairs of 24
+       runs beside the flush stays outside the bounds.
+     - moderate
+     - The bound stays 18 runs and the reads enter the burst condition. The
+       change does not address this cause, so the scene's goal of 0 stall
+       cycles is expected to miss.
+     - ``beyond_burst`` (a goal of the release 1.1 sign-off)
+   * - CR-4
+     - The change let the resolver go on with the next frame before the
+       flush had taken the frame end. With spot_ready low the flush of the
+       frame before is still busy, a root of row 0 of the next frame enters
+       the closed frame's current map, and the spot is sent a frame early
+       and split, while a piece of the next frame can precede the trailer
+       of the frame before.
+     - moderate
+     - The resolver waits until the flush has taken the frame end, as in
+       1.0, and the pending frame end starts then.
+     - open
+   * - CR-5
+     - The addition was estimated at 1,500 to 2,000 cells. Each place needs
+       a select of record a or b on 241 bits, the oldest piece a four-way
+       select, and the held test 72 nine-bit comparators, about 2,800 cells.
+     - minor
+     - The estimate is restated (about 2,800 cells, 6% of the block).
+     - open (synthesis of the patched RTL)

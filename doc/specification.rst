@@ -1148,9 +1148,10 @@ Two rules of 1.0 set the limits that the beyond-bounds case shows.
   row 255 therefore holds the link for its unions and all its k - 1 folds,
   and the flush starts only once they are written.
 
-The six-cycle spacing sets the in-frame limits (three zones of 14 runs,
-pairs beside a flush), and the frame-end wait sets the frame-boundary limit
-and both last-row flushes. Releasing a fold's places early when record b
+The six-cycle spacing sets the three-zone limit, and the frame-end wait sets
+the frame-boundary limit and both last-row flushes. The pairs beside a flush
+have a third cause, the emitter's reads among a row of accumulations, which
+the change leaves as it is (see `Link bounds of release 1.1`_). Releasing a fold's places early when record b
 needs no cut does not shorten the spacing by itself, because the test on
 record b is known only three cycles after the fold starts and a fold
 started then still needs two places while the first fold holds the place
@@ -1160,28 +1161,32 @@ folds in flight, and lets the frame end pass the folds.
 Piece queue
 -----------
 
-The two-place piece buffer becomes a piece queue of four places, written
-and read in order. Each operation reserves at its start one place for each
-piece it can cut (one for an accumulation, two for a fold), so a piece still
-never waits inside the pipeline, and an operation starts only while enough
-places are free. A reserved place that stays empty is released in the
-cycle after the operation's merge, and a used place when the flush takes its
-piece.
+The two-place piece buffer becomes a piece queue of four places. The queue
+holds its pieces in cut order without gaps, and the flush takes the oldest.
+Each operation reserves at its start one place for each piece it can cut
+(one for an accumulation, two for a fold), so a piece still never waits
+inside the pipeline. The reservation is a count, as in 1.0: an operation
+starts only while the pieces held and the places reserved by the operations
+in flight leave room for its own. A reserved place that stays empty is
+released in the cycle after the operation's merge, and a used place when the
+flush takes its piece. Since the queue has no gaps, a released place never
+lies behind a held piece (design review finding CR-1).
 
-The fold register keeps record b only for the merge. A fold that cuts record
-b copies it from the fold register into the queue at the merge, so the next
-fold can load the register three cycles later. When a fold cuts both records,
-record a takes the first of its two places and record b the second, so
-pieces leave a before b as in 1.0.
+At its merge an operation writes the record read (record a, or the record
+that an accumulation adds to) into the first place after the held pieces,
+whether or not it cuts. In the cycle after the merge the registered cut
+result decides whether that place holds a piece, and a fold that cuts record
+b writes it from the fold register into the next place after the pieces
+then held, so pieces leave a before b as in 1.0. The fold register keeps
+record b only until then, and the next fold loads it three cycles after the
+first fold's merge at the earliest. No other merge falls in the cycle after
+a fold's merge, so the two writes never meet.
 
-The places are written at the merge of the operation that reserved them,
-whether or not it cuts, from the record read (record a, or the record an
-accumulation adds to) and from the fold register. Whether a place holds a
-piece is set one cycle later from the registered cut results. The cut test
-therefore drives only flag registers, and the forwarding multiplexer and
-the merge logic, the block's longest paths, keep their 1.0 structure. The
-queue offers its oldest piece to the flush one cycle after the cut, one
-cycle later than in 1.0.
+The cut tests therefore drive only flag registers and the queue's place
+counts, and the forwarding multiplexer and the merge logic, the block's
+longest paths, keep their 1.0 structure. The write enables of the places
+come from registered state. The queue offers its oldest piece to the flush
+one cycle after the cut, one cycle later than in 1.0.
 
 With four places a fold can start while the previous fold still holds its
 two, so back-to-back folds start every three cycles, and any operation can
@@ -1199,7 +1204,10 @@ fold queue holds. The folds queued at that moment are the folds of the
 closed frame. The accumulations ahead of the frame end in the operation
 queue belong to the closed frame too. The frame end is kept apart from the
 operation queue as the pending frame end, with the closed frame's number
-and span, and the resolver goes on with the next frame's start and rows.
+and span. As in 1.0, the resolver waits until the flush has taken the frame
+end, so the closed-root maps are taken before any parent write of the next
+frame, and only then goes on with the next frame's start and rows (design
+review finding CR-4).
 
 The accumulator is offered operations in this order.
 
@@ -1227,9 +1235,10 @@ the accumulator's own order, which forwards its result as for any two
 operations on one label.
 
 The frame end stays pending until the accumulator has completed it. A second
-frame end waits while one is pending. This never stalls in
-practice, since the closed folds drain in at most 24 folds of three cycles
-and a frame lasts at least 16,384 cycles.
+frame end waits while one is pending. Between two frames of one series this
+never stalls, since the closed folds drain in at most 24 folds of three
+cycles and such a frame lasts at least 16,384 cycles. A frame aborted soon
+after its start waits a few cycles for it, with no effect at the ports.
 
 At a series end the frame end keeps the 1.0 rule and waits for an empty fold
 queue. The flush at a series end emits every open root and frees every
@@ -1292,61 +1301,86 @@ reasons.
 Link bounds of release 1.1
 --------------------------
 
-In the changed design an accumulation takes two cycles of the accumulator,
-a fold three, and the first fold after an accumulation two more. A waiting
-emitter read takes about one cycle in four. The three conditions of
+In the changed design an accumulation takes two cycles of the accumulator
+and a fold three. The first fold after an accumulation starts two cycles
+later, and the second accumulation after a fold can lose two cycles to the
+writes of the operations in flight. An emitter read that takes its turn
+costs an accumulation stream two cycles, since the accumulation that it
+displaces cannot start in the next cycle either, which is the write of the
+accumulation before, and it costs a fold stream three. While a flush is paced
+by the port, a read is due about every 3.7 cycles. The three conditions of
 `Throughput`_ become the following.
 
-The budget of a row is 2 cycles an accumulation and 3 a fold, within 117.76
-cycles, with the emitter's reads beside a flush. The burst condition becomes
+The budget of a row is 2 cycles an accumulation, 3 a fold and 2 a read within
+117.76 cycles. The burst condition becomes
 
-   (k + 1) + 3 max(0, Q + k - 1 - FOLD_QUEUE_DEPTH - 1) + 2m - 0.46 m p <= 29.
+   (k + 1) + 3 max(0, Q + k - 1 - FOLD_QUEUE_DEPTH - 1) + 2m - 0.46 m p <= 29,
+
+with 2 cycles more for each read that falls in the burst beside a flush.
 
 At a frame boundary the resolver is held only for the last bar's k + 1
-cycles of unions, and the closed folds drain beside the next frame's row 0,
-whose accumulations come first. A bar over k runs ending a frame is free of
-backpressure for k + 1 <= 29, that is for every bar up to RUNS_PER_ROW runs,
-with up to RUNS_PER_ROW runs in row 0 (2 x 24 + 3 x 23 + 2 = 119 cycles of
-work within the row time of 117.76 cycles and the 29 cycles that the input
-FIFO absorbs). The exception is a row 0 that continues the spot of that bar,
-which needs a spot reaching from row 0 to row 255 of the frame. Its
-accumulation is held until the bar's folds have drained, up to 3 (k - 1)
-cycles, and the link can see backpressure after the operation queue fills.
+cycles of unions. The closed folds drain beside the next frame's row 0,
+whose accumulations come first, and Q for a union burst in row 0 or row 1 is
+the number of closed folds still queued when it starts (k - 1, less about
+one fold for every three cycles since the frame start). A bar over k runs
+ending a frame is therefore free of backpressure for k up to RUNS_PER_ROW
+when row 0 of the next frame has no union burst and no flush of more than a
+few records runs beside it (2 x 24 + 3 x 23 + 2 = 119 cycles of work within
+the row time of 117.76 cycles and the 29 cycles that the input FIFO absorbs).
+A union burst in row 0 meets the closed folds. A bar over 24 runs in row 0
+that follows a bar over 24 runs ending the frame starts with about 17 closed
+folds queued, and the design review's cycle model gives 16 pix cycles of
+stall (after bars over 12, 16 and 20 runs, 3, 4 and 10). Beside a flush of
+250 records the row-0 limit of a flush applies, and 24 union-free runs in
+row 0 stall about 6 pix cycles in the model (design review finding CR-2).
+A row 0 that continues the spot of the last bar, which needs a spot reaching
+from row 0 to row 255 of the frame, has its accumulation held until the
+bar's folds have drained, and the model gives 40 pix cycles of stall (62
+beside a flush).
 
 .. table:: Densest patterns free of link backpressure in release 1.1
 
-   ==================  ===================  ===============  =================
+   ==================  ===================  ===============  ====================
    pattern             budget               1.0 bound        1.1 bound
-   ==================  ===================  ===============  =================
+   ==================  ===================  ===============  ====================
    pair of rows        5k + 1 a pair        k = 24, p = 4    k = 24 (RUNS_PER_ROW)
    three zones         5k + 1 a row         k = 13, p = 4    k = 15, p = 4
-   pair beside a       5k + 1 and about     k = 18, p = 4    k = 24
+   pair beside a       5k + 1 and about     k = 18, p = 4    k = 18, p = 4
    250-record flush    64 reads a pair
    three zones beside  5k + 1 and about     k = 13           k = 15
    a flush             32 reads a row
-   bar ending a frame  k + 1 unions         k = 4            k = 24, with 24
-                                                             runs in row 0
-   ==================  ===================  ===============  =================
+   bar ending a frame  k + 1 unions         k = 4            k = 24, with up to 24
+                                                             union-free runs in
+                                                             row 0, no flush
+   ==================  ===================  ===============  ====================
 
 The three-zone bound of 15 takes the burst condition with no fold of the
 previous bar drained when the next bar starts (Q = k - 1), which gives
-7.16 k <= 109. The row budget alone allows k = 23 (116 of 117.76 cycles), so
-the measured bound can lie above 15. Beside a flush the budget gives
-5k + 33 <= 117.76, k = 16, and the burst condition keeps 15.
+7.16 k <= 109. The row budget alone allows k = 23 (116 of 117.76 cycles), and
+the review's model gives 0 stall cycles up to k = 19, so the measured bound
+can lie above 15. Beside a flush the budget gives 5k + 33 <= 117.76, k = 16,
+and the burst condition keeps 15.
 
-The beyond-bounds scenes of release 1.0 all lie inside these bounds: the bar
-over 24 runs ending a frame, three zones of 14 runs, ten pairs of 24 runs
-beside the 250-record flush.
+The pair pattern beside a flush keeps its 1.0 bound of 18 runs (design
+review finding CR-3). Its limit is the row of runs after a bar, whose
+accumulations arrive one every 1.84 cycles while each emitter read costs
+them two cycles, and the change does not touch accumulations. The review's
+model gives 0, 4 and 12 stall cycles at 18, 20 and 24 runs, as in 1.0. Of
+the beyond-bounds scenes of release 1.0, the bar over 24 runs ending a frame
+(with union-free runs in row 0 and a flush of one record) and the three
+zones of 14 runs lie inside these bounds. The ten pairs of 24 runs beside
+the 250-record flush do not.
 
 The worst case of one run is a run that unites RUNS_PER_ROW roots of the row
 above with RUNS_PER_ROW of the previous frame's row (47 folds). Its unions
 fill the fold queue after 24 cycles, and each of the other 23 waits for a
 fold to start, three cycles each, so the run holds the resolver about
 24 + 3 x 23 + 2 = 95 cycles (1.0: about 164), and the link sees about
-(95 - 29) / 1.84 = 36 pix cycles of backpressure (1.0: about 73). The change
-does not remove this stall. Even a fold queue of 48 entries would leave the
-47 unions at one a cycle, 49 cycles against the 29 that the input FIFO
-absorbs. It remains an open item against the requirement.
+(95 - 29) / 1.84 = 36 pix cycles of backpressure (1.0: about 73). Beside a
+flush the folds start about every 4.3 cycles and the model gives 58. Even a
+fold queue of 48 entries would leave the 47 unions at one a cycle, 49 cycles
+against the 29 that the input FIFO absorbs. These stalls remain open items
+against the requirement.
 
 Flush bound of release 1.1
 --------------------------
@@ -1357,14 +1391,15 @@ runs in row 255 adds its k + 1 cycles of unions, at most 25, against the 23
 cycles that a bar over four runs took in 1.0 (5 cycles of unions and 3 folds
 at 6 cycles). The flush of 250 records behind a bar over up to RUNS_PER_ROW
 runs in row 255 is therefore about that of the dense run, 972 cycles in run
-R14, within the bound without a condition on the last row.
+R14, within the bound without a condition on the last row (review model 969).
 
 Behind the run with 47 folds in row 255, the frame end waits for its unions
 (about 95 cycles), so the flush of 250 records takes about 972 - 23 + 95 =
-1,044 cycles (1.0: 1,256), within the bound. At a series end the frame end
-waits for the fold queue as in 1.0, and the folds drain at three cycles each,
-so the same run before a series end gives about 1,044 + 3 x 24 = 1,116
-cycles. That case stays outside the bound.
+1,044 cycles (model 1,038; 1.0: 1,256), within the bound. At a series end
+the frame end waits for the fold queue as in 1.0, and the folds drain at
+three cycles each. The same run before a series end gives about 1,044 + 3 x
+24 = 1,116 cycles (model 1,114) and stays outside the bound, while a bar over
+24 runs before a series end gives about 1,042 (model) and lies inside it.
 
 State added
 -----------
@@ -1376,8 +1411,7 @@ State added
    =====================  =========  ================================================
    piece places           3 x 241    three more places of the piece queue (with the
                                      1.0 piece register, four)
-   piece queue control    4, 2, 2    full flags, write and read place
-   place reserved         3          places reserved by operations in flight
+   piece queue control    3, 2, 3    pieces held, oldest place, places reserved
    cut results            2          registered cut tests of records a and b
    next-frame pieces      16         pieces of marked operations, saturating
    marked stage           1          marked operation in the compute stage
@@ -1387,16 +1421,20 @@ State added
    =====================  =========  ================================================
 
 The pending frame end reuses the 1.0 registers that keep the frame number and
-span of a queued frame end. The addition is about 790 registers and 1,500 to
-2,000 cells, about 4% of the block. The three piece places are most of it.
+span of a queued frame end. The addition is about 790 registers. With the
+data select of each place (record a or record b), the four-way select of the
+oldest piece and the 72 label comparators of the held test it comes to about
+2,800 cells, about 6% of the block (design review finding CR-5), and more of
+its area, since the new registers are scan flops.
 
 Tests
 -----
 
-The bench runs the beyond-bounds scenes as runs of their own and prints the
-link stall cycles of their windows and their longest flush, which the
-sign-off of release 1.1 holds to 0 and 1,100 cycles as goals. The scenes of
-the design review of the change are bench cases too, and every 1.0 case
+The bench runs the beyond-bounds scenes as runs of their own
+(``beyond_boundary``, ``beyond_burst`` and ``beyond_flush``) and prints the
+link stall cycles of their windows and their longest bounded flush, which the
+sign-off of release 1.1 holds to 0 and 1,100 cycles as goals. The cases of
+the design review of the change are bench scenes too, and every 1.0 case
 passes unchanged.
 
 Size
