@@ -9,8 +9,7 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-This document goes with release 1.0 of the block (commit c51632c, tag
-``v1.0``). Every figure in it comes from run R14, the release run: the whole
+This document goes with release 1.0 of the block (commit c51632c). Every figure in it comes from run R14, the release run: the whole
 sign-off from a clean checkout of that commit, ending SIGNOFF PASS, with the
 project's own reports and checks on the same build. Its layout and views are
 byte for byte those of runs R12 and R13 (the GDS identical in KLayout's

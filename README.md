@@ -11,7 +11,7 @@ tx_clk at 125 MHz (mutually asynchronous), and scan_clk for scan shift. The chip
 top places it four times, with the pixel receiver on the west and the spot
 packer on the east.
 
-**Release 1.0** is commit c51632c, tagged `v1.0`. Its release run, R14, ran
+**Release 1.0** is commit c51632c. Its release run, R14, ran
 `make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
 that commit and ended **SIGNOFF PASS** with every own check passing; `make
 views` in the same build then found every view up to date. The figures below
@@ -22,6 +22,15 @@ flushes beyond the flush bound, and the fast-corner insertion delays. Commits
 after c51632c add the beyond-bounds case (a listed miss that reproduces the
 first two items' figures), records and documents, and change no input of the
 layout.
+
+Release 1.0 is frozen. Its RTL, testbench and bench cases are locked, and its
+flow scripts and constraints stay as they are, so `make` rebuilds the 1.0
+database byte for byte as R14 built it. The next release, 1.1, is a functional
+ECO on that routed database for the first two open items. Its change is
+specified and reviewed first (specification, section "Change for release
+1.1"; design review, section "Release 1.1 change"), and its RTL and test change
+will be a patch in `eco/` that the build applies to a copy of the frozen
+sources.
 
 ![routed dace_spf](doc/images/dace_spf.png)
 
