@@ -385,7 +385,9 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
        and without a large flush beside it, with Q taken as the closed folds
        still queued. The failing cases are named, with their model figures,
        as outside it.
-     - ``beyond_boundary`` (inside the bound); open for the cases outside
+          - ``beyond_last_row`` (inside the bound), ``fold_order`` (row 0
+       continuing the bar's spot, records only); open for the stall figures
+       outside the bound
    * - CR-3
      - The pairs beside a 250-record flush are limited by the row of runs
        after a bar, whose accumulations each lose two cycles to an emitter

@@ -1430,12 +1430,14 @@ its area, since the new registers are scan flops.
 Tests
 -----
 
-The bench runs the beyond-bounds scenes as runs of their own
-(``beyond_boundary``, ``beyond_burst`` and ``beyond_flush``) and prints the
-link stall cycles of their windows and their longest bounded flush, which the
-sign-off of release 1.1 holds to 0 and 1,100 cycles as goals. The cases of
-the design review of the change are bench scenes too, and every 1.0 case
-passes unchanged.
+The bench runs the beyond-bounds scenes as two runs of their own
+(``beyond_burst`` with the pairs beside a flush and the three zones,
+``beyond_last_row`` with the two last-row flushes and the bar ending a
+frame) and prints the link stall cycles of their windows and their longest
+bounded flush, which the sign-off of release 1.1 holds to 0 and 1,100 cycles
+as goals. The cases of the design review of the change are the scenes of a
+third run, ``fold_order``, which checks every record and piece. Every 1.0
+case passes unchanged.
 
 Size
 ====

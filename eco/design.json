@@ -82,9 +82,9 @@
       "+test=resets",
       "+test=phases",
       "+test=scan",
-      "+test=beyond_boundary",
       "+test=beyond_burst",
-      "+test=beyond_flush"
+      "+test=beyond_last_row",
+      "+test=fold_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -662,14 +662,11 @@ def cut_window(program):
     program.end_of_series()
 
 
-def beyond_boundary():
-    program = beyond_start('beyond_boundary')
-    stall_free(program, 1, program.picture(last_row_bar(RUNS_PER_ROW), 9, 1301))
-    program.frame(2, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1302), rows=CLOSING_ROWS)
+def boundary_scene(program, number):
+    stall_free(program, number, program.picture(last_row_bar(RUNS_PER_ROW), 9, 1301))
+    program.frame(number + 1, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1302),
+                  rows=CLOSING_ROWS)
     cut_window(program)
-    flushes = program.write()
-    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
-    return flushes
 
 
 def beyond_burst():
@@ -692,8 +689,7 @@ def beyond_burst():
     return flushes
 
 
-def beyond_flush():
-    program = beyond_start('beyond_flush')
+def last_row_flushes(program):
     empty = program.picture([], 9, 1501)
     wide_bar = last_row_bar(RUNS_PER_ROW)
 
@@ -716,8 +712,126 @@ def beyond_flush():
     program.bound_flush(FLUSH_BOUND)
     program.reset('pix', 200)
     program.end_of_series()
+
+
+# the last-row flushes and the bar ending a frame as one bench run
+def beyond_last_row():
+    program = beyond_start('beyond_last_row')
+    last_row_flushes(program)
+    program.drain()
+    boundary_scene(program, 20)
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+# Review scenes of the release 1.1 change, whose records are exact on release 1.0 as well. A fold cuts record a
+# only where no accumulation reaches it first, which is where a run unites a young root of the row above with old
+# roots of the previous frame whose labels fall from left to right. An old root that the run's own accumulation
+# reaches is cut by an earlier run of the frame. The old roots take their labels in the first rows of frame 65534,
+# after row 0, whose ten labels the pool's queue hands out in another order than the model does. Every label freed
+# later lies above them.
+
+def dots(x, y, count, step=4, rows=1):
+    return (x, x, y, y + rows - 1, 3000, 0, step, 0, count, 1)
+
+
+def stripe(x, first, last):
+    return (x, x, first, last, 3000)
+
+
+def falling(x, y, count, step=8):
+    # roots in row y whose labels fall from left to right, since the rightmost starts first
+    return [stripe(x + step * i, y - 1 - i, y) for i in range(count)]
+
+
+def fold_order():
+    program = Program('fold_order')
+    program.line('powerup')
+    program.tx('ready high')
+    bar = last_row_bar(RUNS_PER_ROW)
+
+    # core reset just after a frame end, with the folds of the last row still queued
+    program.config(1000, 1, 2)
+    program.frame(60, program.picture(bar, 9, 1601))
+    program.header(TYPE_FRAME, 61)
+    program.idle(500)
+    program.reset('core', 400, void_last_flush=True)
+
+    # Core reset in the middle of the folds of a bar over 24 runs. It comes second because the testbench drops a
+    # voided flush at the next core reset.
+    program.config(1000, 1, 2)
+    burst = program.picture([(x0, x1, y0 - 253, y1 - 253, *rest) for x0, x1, y0, y1, *rest in bar], 9, 1602)
+    program.header(TYPE_FRAME, 30)
+    program.model.start_picture(burst)
+    program.payload(burst, 0, 3 * ROW_BEATS + 30)
+    program.reset('core', 400)
+
+    # Six spots of frame 50 fill the output while spot_ready is low, so its flush holds the trailer, and the end of
+    # frame 65534 waits for it for 6 us. The idle time lets the six labels return to the pool first.
+    program.config(1000, 1, 2)
+    empty = program.picture([], 9, 1603)
+    hold_ns = (12 * ROW_BEATS + FRAME_BEATS + 3) * BEAT_NS + 2400 + 6000
+
+    def hold():
+        program.tx('ready low')
+        program.tx('delay %d' % hold_ns)
+        program.tx('ready high')
+    spots = [(10 + 20 * i, 11 + 20 * i, 3, 4, 3000) for i in range(6)]
+    program.frame(50, program.picture(spots, 9, 1604), rows=12, actions={0: hold})
+    program.reset('pix', 200)
+    program.end_of_series()
+    program.idle(2000)
+
+    # old roots, in frames 65534 and 65535
+    first_rows = [dots(0, 0, 9, rows=2), stripe(163, 0, 20), (50, 51, 2, 4, 3000)]
+    flush_side = [stripe(252, 2, 4), stripe(248, 3, 4), stripe(251, 5, 7), stripe(247, 6, 7), stripe(253, 7, 9),
+                  stripe(249, 8, 9)]
+    port_held = [stripe(252, 50, 63), dots(0, 58, 6, step=8, rows=3), stripe(60, 62, 64), stripe(248, 62, 63)]
+    both = [stripe(252, 75, 80), stripe(244, 78, 80), stripe(248, 79, 80)]
+    chain = falling(4, 100, 12) + [dots(104, 95, 6, step=8, rows=3)]
+    closing = [dots(0, 120 + 2 * i, 22) for i in range(13)]
+    program.frame(65534, program.picture(first_rows + flush_side + port_held + both + chain + closing, 9, 1605))
+
+    # one-row spots in row 0, and the line from row 0 down to a bar over 24 runs in row 255
+    line = [stripe(163, 0, 254), dots(167, 0, RUNS_PER_ROW - 1), dots(167, 254, RUNS_PER_ROW - 1), bar[1]]
+    carried = [dots(0, 1, 9), (50, 51, 2, 4, 3000)] + flush_side + port_held + both + chain
+    crowd = [dots(0, 150 + 2 * i, 22) for i in range(3)]
+    program.frame(65535, program.picture(line + carried + crowd, 9, 1606))
+    live = program.model.live_count()
+
+    # frame 0: spot_ready goes low for 12 us at rows 56 and 94, and six cut pieces fill the output before the cut
+    # folds of rows 63 and 100
+    def ready_low():
+        program.tx('ready low')
+        program.tx('delay 12000')
+        program.tx('ready high')
+    row_0 = [(163, 255, 0, 0, 3000), dots(68, 0, RUNS_PER_ROW - 1), dots(0, 1, 9), (50, 51, 2, 4, 3000)]
+    flush_side_runs = [stripe(244, 3, 3), (244, 252, 4, 4, 3000), dots(20, 5, 8, step=8), stripe(243, 6, 6),
+                       (243, 251, 7, 7, 3000), dots(24, 8, 8, step=8), stripe(241, 8, 8), (241, 253, 9, 9, 3000),
+                       dots(28, 10, 8, step=8)]
+    port_held_runs = [stripe(252, 50, 50), dots(0, 60, 6, step=8), stripe(244, 62, 62), (244, 252, 63, 63, 3000),
+                      dots(24, 64, 10, step=8), stripe(60, 64, 64)]
+    both_runs = [stripe(252, 75, 75), (244, 252, 80, 80, 3000), dots(16, 81, 10, step=8)]
+    chain_runs = [dots(104, 97, 6, step=8), dots(0, 99, 12, step=8), (0, 92, 100, 100, 3000)]
+    row_255 = [dots(165, 254, RUNS_PER_ROW - 1), bar[1]]
+    shapes = row_0 + flush_side_runs + port_held_runs + both_runs + chain_runs + row_255
+    program.frame(0, program.picture(shapes, 9, 1607), actions={56: ready_low, 94: ready_low})
+
+    # pix reset just after the end of frame 0, with the folds of row 255 still queued
+    program.header(TYPE_FRAME, 1)
+    program.model.start_picture(empty)
+    program.idle(500)
+    program.reset('pix', 200)
+    program.end_of_series()
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+
+    # 445 live labels, and the 23 new runs of row 0 of frame 0 take 23 more while the flush frees 286
+    pieces = sum(1 for event in program.model.events if event['kind'] == 'piece')
+    sizes = [len(flush['spots']) for flush in flushes]
+    if live != 445 or pieces != 47 or sizes != [0, 6, 0, 286, 66, 97]:
+        raise ModelError('fold_order: %d live labels, %d pieces, flushes of %r' % (live, pieces, sizes))
     return flushes
 
 
@@ -1087,7 +1201,7 @@ def write_unflagged(name, flushes):
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
-                  saturation_fold, beyond, beyond_boundary, beyond_burst, beyond_flush):
+                  saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order):
         build()
 
 
