@@ -372,8 +372,10 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
      - The queue holds its pieces without gaps. The merge writes its record
        into the first place after the held pieces, the next cycle decides
        from the registered cut whether it is a piece, and a cut record b is
-       written behind it then.
-     - open
+              written behind it then.
+     - ``fold_order`` (cut folds followed by accumulations beside a
+       port-paced flush and with spot_ready low, both records cut, a chain
+       of cut folds)
    * - CR-2
      - The closed folds still fill the fold queue when the next frame
        starts. A bar over 24 runs in row 0 after a bar over 24 runs ending
@@ -407,9 +409,10 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
        and split, while a piece of the next frame can precede the trailer
        of the frame before.
      - moderate
-     - The resolver waits until the flush has taken the frame end, as in
+          - The resolver waits until the flush has taken the frame end, as in
        1.0, and the pending frame end starts then.
-     - open
+     - ``fold_order`` (a frame end behind a flush held by spot_ready low,
+       new one-row spots in row 0 and spots through three frames)
    * - CR-5
      - The addition was estimated at 1,500 to 2,000 cells. Each place needs
        a select of record a or b on 241 bits, the oldest piece a four-way
