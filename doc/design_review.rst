@@ -372,7 +372,7 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
      - The queue holds its pieces without gaps. The merge writes its record
        into the first place after the held pieces, the next cycle decides
        from the registered cut whether it is a piece, and a cut record b is
-              written behind it then.
+       written behind it then.
      - ``fold_order`` (cut folds followed by accumulations beside a
        port-paced flush and with spot_ready low, both records cut, a chain
        of cut folds)
@@ -387,7 +387,7 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
        and without a large flush beside it, with Q taken as the closed folds
        still queued. The failing cases are named, with their model figures,
        as outside it.
-          - ``beyond_last_row`` (inside the bound), ``fold_order`` (row 0
+     - ``beyond_last_row`` (inside the bound), ``fold_order`` (row 0
        continuing the bar's spot, records only); open for the stall figures
        outside the bound
    * - CR-3
@@ -409,7 +409,7 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
        and split, while a piece of the next frame can precede the trailer
        of the frame before.
      - moderate
-          - The resolver waits until the flush has taken the frame end, as in
+     - The resolver waits until the flush has taken the frame end, as in
        1.0, and the pending frame end starts then.
      - ``fold_order`` (a frame end behind a flush held by spot_ready low,
        new one-row spots in row 0 and spots through three frames)
