@@ -824,15 +824,36 @@ def fold_order():
     program.idle(500)
     program.reset('pix', 200)
     program.end_of_series()
+    fold_beside_row_0(program)
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
 
     # 445 live labels, and the 23 new runs of row 0 of frame 0 take 23 more while the flush frees 286
-    pieces = sum(1 for event in program.model.events if event['kind'] == 'piece')
+    pieces = [event for event in program.model.events if event['kind'] == 'piece']
     sizes = [len(flush['spots']) for flush in flushes]
-    if live != 445 or pieces != 47 or sizes != [0, 6, 0, 286, 66, 97]:
-        raise ModelError('fold_order: %d live labels, %d pieces, flushes of %r' % (live, pieces, sizes))
+    if live != 445 or len(pieces) != 50 or sizes != [0, 6, 0, 286, 66, 97, 0, 6, 2]:
+        raise ModelError('fold_order: %d live labels, %d pieces, flushes of %r' % (live, len(pieces), sizes))
+
+    # frame 71 cuts the stripe in row 200 and the one-pixel root in its last fold, and frame 72 cuts the corner
+    last = pieces[-3:]
+    if [piece['before'] for piece in last] != [7, 7, 8] or (last[1]['words'][0] >> 42) & COUNT_MAX != 1:
+        raise ModelError('fold_order: the last fold of frame 71 does not cut the root of frame 70')
     return flushes
+
+
+def fold_beside_row_0(program):
+    # At span 1 the last fold of the bar ending frame 71 cuts the one-pixel root of frame 70's row 255. It cuts that
+    # record as b, which no accumulation of the bar reaches first, because the stripe that the bar meets first took
+    # a lower label in frame 70. The six spots of row 100 use up the labels that the pool's queue kept from before
+    # the last flush freed its labels. Row 0 of frame 72 continues the corner spot of frame 71 and cuts it as well,
+    # and release 1.1 can send that piece ahead of the fold's.
+    program.config(1000, 1, 1)
+    runs_254, bar_255 = last_row_bar(RUNS_PER_ROW)
+    line = stripe(bar_255[0], 200, 254)
+    corner = dots(0, 0, 1)
+    program.frame(70, program.picture([dots(100, 100, 6, step=8), line, stripe(255, 255, 255)], 9, 1608))
+    program.frame(71, program.picture([corner, line, runs_254, bar_255], 9, 1609))
+    cut_frame(program, 72, program.picture([corner], 9, 1610), 4)
 
 
 def cut_frame(program, number, picture, rows):
