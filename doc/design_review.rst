@@ -419,4 +419,5 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
        select, and the held test 72 nine-bit comparators, about 2,800 cells.
      - minor
      - The estimate is restated (about 2,800 cells, 6% of the block).
-     - open (synthesis of the patched RTL)
+     - run R15 (synthesis of the changed RTL: 2,984 cells and 1,018
+       registers more)

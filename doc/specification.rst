@@ -1172,21 +1172,24 @@ released in the cycle after the operation's merge, and a used place when the
 flush takes its piece. Since the queue has no gaps, a released place never
 lies behind a held piece (design review finding CR-1).
 
-At its merge an operation writes the record read (record a, or the record
-that an accumulation adds to) into the first place after the held pieces,
-whether or not it cuts. In the cycle after the merge the registered cut
-result decides whether that place holds a piece, and a fold that cuts record
-b writes it from the fold register into the next place after the pieces
-then held, so pieces leave a before b as in 1.0. The fold register keeps
-record b only until then, and the next fold loads it three cycles after the
-first fold's merge at the earliest. No other merge falls in the cycle after
-a fold's merge, so the two writes never meet.
+The 1.0 piece register becomes the staging register of the queue. At its
+merge an operation writes the record read (record a, or the record that an
+accumulation adds to) into it, whether or not it cuts, and a fold writes
+record b into it from the fold register in the cycle after its merge. In the
+cycle after each of these writes the registered cut result decides whether
+the staged record is a piece, and a piece moves into the first place after
+the pieces held, so pieces leave a before b as in 1.0. The fold register
+keeps record b only until then, and the next fold loads it three cycles after
+the first fold's merge at the earliest. No other merge falls in the cycle
+after a fold's merge, so the two writes into the staging register never
+meet.
 
-The cut tests therefore drive only flag registers and the queue's place
-counts, and the forwarding multiplexer and the merge logic, the block's
-longest paths, keep their 1.0 structure. The write enables of the places
-come from registered state. The queue offers its oldest piece to the flush
-one cycle after the cut, one cycle later than in 1.0.
+The cut tests therefore drive only flag registers and the queue's counts,
+the four places are loaded only from the staging register with enables from
+registered state, and the forwarding multiplexer and the merge logic, the
+block's longest paths, keep their 1.0 structure. The queue offers a piece of
+record a to the flush two cycles after the merge and one of record b three,
+one and two cycles later than in 1.0.
 
 With four places a fold can start while the previous fold still holds its
 two, so back-to-back folds start every three cycles, and any operation can
@@ -1224,11 +1227,14 @@ The accumulator is offered operations in this order.
    1.0, and also while the fold queue is full or the operation queue's head
    is held, so a held accumulation never waits for a fold that waits for it.
 
-The held test compares the label of each operation entering the queue, and
-then of each entry in every cycle, with record a of every queued
-closed-frame fold, and registers the result with the entry. An entry is
-therefore held from the cycle it enters, and released at most one cycle
-after its last matching fold has been taken. The closed set only shrinks
+The held test compares the label of each operation queue entry in every
+cycle with record a of every queued closed-frame fold, and registers the
+result. An entry that takes an existing label waits one cycle after it
+enters to be tested while closed-frame folds are queued, and an entry with a
+new label from the pool, which can never be such a record, is not tested. A
+held entry is released at most one cycle after its last matching fold has
+been taken. Testing the stored label rather than the entering one keeps the
+comparators off the resolver's path to the operation queue. The closed set only shrinks
 once the frame end has been presented, so the registered result is never
 too late to hold. A fold that has been taken is ahead of the accumulation in
 the accumulator's own order, which forwards its result as for any two
@@ -1322,17 +1328,27 @@ At a frame boundary the resolver is held only for the last bar's k + 1
 cycles of unions. The closed folds drain beside the next frame's row 0,
 whose accumulations come first, and Q for a union burst in row 0 or row 1 is
 the number of closed folds still queued when it starts (k - 1, less about
-one fold for every three cycles since the frame start). A bar over k runs
-ending a frame is therefore free of backpressure for k up to RUNS_PER_ROW
-when row 0 of the next frame has no union burst and no flush of more than a
-few records runs beside it (2 x 24 + 3 x 23 + 2 = 119 cycles of work within
-the row time of 117.76 cycles and the 29 cycles that the input FIFO absorbs).
+one fold for every three cycles since the frame start). When row 0 of the
+next frame has no union burst and no flush of more than a few records runs
+beside it, its m runs p columns apart wait behind the bar's k + 1 union
+cycles and about 6 cycles of row end, frame end and frame start, and a bar
+over k runs ending a frame is free of backpressure while
+
+   (k + 1) + 6 + 2m - 0.46 m p <= 29,
+
+which gives k = 18 with 24 runs four columns apart in row 0 and k = 22 with
+a row 0 of few runs. The closed folds then drain beside row 0 and row 1
+(2 x 24 + 3 x 23 + 2 = 119 cycles of work within the row time of 117.76
+cycles).
 A union burst in row 0 meets the closed folds. A bar over 24 runs in row 0
 that follows a bar over 24 runs ending the frame starts with about 17 closed
 folds queued, and the design review's cycle model gives 16 pix cycles of
 stall (after bars over 12, 16 and 20 runs, 3, 4 and 10). Beside a flush of
 250 records the row-0 limit of a flush applies, and 24 union-free runs in
 row 0 stall about 6 pix cycles in the model (design review finding CR-2).
+Run R15 measured one pix cycle of stall for the bar over 24 runs ending a
+frame with 24 runs in row 0, where the condition gives 37.8 cycles against
+29.
 A row 0 that continues the spot of the last bar, which needs a spot reaching
 from row 0 to row 255 of the frame, has its accumulation held until the
 bar's folds have drained, and the model gives 40 pix cycles of stall (62
@@ -1349,9 +1365,10 @@ beside a flush).
    250-record flush    64 reads a pair
    three zones beside  5k + 1 and about     k = 13           k = 15
    a flush             32 reads a row
-   bar ending a frame  k + 1 unions         k = 4            k = 24, with up to 24
-                                                             union-free runs in
-                                                             row 0, no flush
+   bar ending a frame  k + 7 cycles and     k = 4            k = 18 with 24 runs
+                       row 0                                 in row 0, no flush
+                                                             (R15: 1 stall cycle
+                                                             at k = 24)
    ==================  ===================  ===============  ====================
 
 The three-zone bound of 15 takes the burst condition with no fold of the
@@ -1365,11 +1382,11 @@ The pair pattern beside a flush keeps its 1.0 bound of 18 runs (design
 review finding CR-3). Its limit is the row of runs after a bar, whose
 accumulations arrive one every 1.84 cycles while each emitter read costs
 them two cycles, and the change does not touch accumulations. The review's
-model gives 0, 4 and 12 stall cycles at 18, 20 and 24 runs, as in 1.0. Of
-the beyond-bounds scenes of release 1.0, the bar over 24 runs ending a frame
-(with union-free runs in row 0 and a flush of one record) and the three
-zones of 14 runs lie inside these bounds. The ten pairs of 24 runs beside
-the 250-record flush do not.
+model gives 0, 4 and 12 stall cycles at 18, 20 and 24 runs, as in 1.0, and
+run R15 measured 15 at 24 runs. Of the beyond-bounds scenes of release 1.0,
+the three zones of 14 runs lie inside these bounds (R15: no stall), the bar
+over 24 runs ending a frame just outside (R15: 1 stall cycle), and the ten
+pairs of 24 runs beside the 250-record flush outside.
 
 The worst case of one run is a run that unites RUNS_PER_ROW roots of the row
 above with RUNS_PER_ROW of the previous frame's row (47 folds). Its unions
@@ -1404,28 +1421,33 @@ three cycles each. The same run before a series end gives about 1,044 + 3 x
 State added
 -----------
 
-.. table:: State added in release 1.1
+.. table:: State of release 1.1 against 1.0
 
    =====================  =========  ================================================
    state                  width      content
    =====================  =========  ================================================
-   piece places           3 x 241    three more places of the piece queue (with the
-                                     1.0 piece register, four)
+   piece places           4 x 241    the piece queue, loaded from the 1.0 piece
+                                     register, which now stages every merge
    piece queue control    3, 2, 3    pieces held, oldest place, places reserved
-   cut results            2          registered cut tests of records a and b
+   cut results            5          registered cut tests of the merge and of record
+                                     b, record b moving, marked merge, accumulation
+                                     merged
    next-frame pieces      16         pieces of marked operations, saturating
    marked stage           1          marked operation in the compute stage
-   closed folds           24         one flag a fold queue entry
-   pending frame end      1, 2       pending, closed-frame accumulations queued
-   held entries           2          one flag an operation queue entry
+   closed folds           24, 1      one flag a fold queue entry, any queued
+   pending frame end      1, 2, 1    pending, closed-frame accumulations queued,
+                                     frame end taken
+   held entries           2 x 2      held and not yet tested, a flag each an
+                                     operation queue entry
    =====================  =========  ================================================
 
 The pending frame end reuses the 1.0 registers that keep the frame number and
-span of a queued frame end. The addition is about 790 registers. With the
-data select of each place (record a or record b), the four-way select of the
-oldest piece and the 72 label comparators of the held test it comes to about
-2,800 cells, about 6% of the block (design review finding CR-5), and more of
-its area, since the new registers are scan flops.
+span of a queued frame end. The 1.0 piece flags, the credit count, the count
+of queued frame ends and the marker bit of each operation queue entry go.
+Synthesis of the changed RTL with the 1.0 settings (run R15) gives 51,212
+cells with the macros and 12,805 registers, against 48,228 and 11,787, that is 2,984 cells
+and 1,018 registers more (design review finding CR-5 estimated about 2,800
+cells), and 3.1% more cell area. The four places are most of it.
 
 Tests
 -----

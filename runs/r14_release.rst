@@ -1,7 +1,7 @@
 R14 release 1.0: whole sign-off from a clean checkout, SIGNOFF PASS
 =====================================================================
 
-Release 1.0 is commit c51632c (tag ``v1.0``). Its only change after run R13's
+Release 1.0 is commit c51632c. Its only change after run R13's
 commit f04d409 that the flow or the sign-off reads is the bench's dense case
 (frames 12 to 15: 250 records behind a bar over four runs in row 255, review
 finding FR-4); the rest are records and documents. R14 ran ``make signoff
