@@ -1399,6 +1399,53 @@ fold queue of 48 entries would leave the 47 unions at one a cycle, 49 cycles
 against the 29 that the input FIFO absorbs. These stalls remain open items
 against the requirement.
 
+Input FIFO of 32 beats
+----------------------
+
+The change leaves two stalls of the beyond-bounds scenes (run R15): the pairs
+beside a 250-record flush, where each emitter read costs an accumulation two
+cycles (design review finding CR-3), and the bar over 24 runs ending a frame,
+whose unions and frame events hold the resolver before row 0's runs. Both
+are a backlog ahead of the accumulator larger than the 29 core cycles that
+the 16-beat input FIFO absorbs, and run R16 measured three ways to buffer it.
+The second part of release 1.1 therefore doubles the input FIFO to 32
+entries.
+
+The FIFO keeps its structure. Each entry is written through a clock gate of
+its own, the pointers are Gray counts one bit wider (6 bits) with the same
+two-flop synchronizers and the same third register on the read side, and
+pix_ready, the clear handshake, the mark bit and test mode act as described
+under `Input FIFO`_. The storage grows to 32 x 65 bits on pix_clk.
+
+At the link rate 32 beats take 58.9 core cycles, so the right side of the
+burst condition under `Link bounds of release 1.1`_ becomes 59 instead of 29.
+With it the pairs beside a 250-record flush are free of backpressure up to
+RUNS_PER_ROW runs (backlog about 57 cycles at 24 runs), and so is a bar over
+up to RUNS_PER_ROW runs ending a frame, with up to RUNS_PER_ROW runs in row 0
+(37.8 cycles), beside a flush too. A run in row 255 with f folds holds the
+resolver about 26 + 3 (f - 24) cycles, and about 10 more pass for row 0 and
+the frame events, so it is free for f <= 31. The run with 47 folds still
+stalls the link (run R16: 23 pix cycles with 24 runs in row 0), and would
+need about 100 cycles of buffering, a FIFO of 64 beats.
+
+.. table:: Figures of the FIFO of 32 beats on the RTL (run R16)
+
+   ==================================================  ========  ===========
+   figure                                              R15       32 beats
+   ==================================================  ========  ===========
+   pairs beside the flush, stall (pix cycles)          15        0
+   bar over 24 runs ending a frame, stall              1         0
+   47-fold run with 24 runs in row 0, stall            39        23
+   cells (synthesis, macros in)                        51,212    53,235
+   registers                                           12,805    13,854
+   ==================================================  ========  ===========
+
+The 1,044 new registers are on pix_clk (1,040 of storage, the rest the wider
+pointer and its synchronizer), which doubles that clock's sinks from about
+1,074 to about 2,119, with 16 more clock gates. The pointer's Gray chain from
+the read side through the parser is one bit longer and lost 0.44 ns in
+synthesis with ideal clocks (R16).
+
 Flush bound of release 1.1
 --------------------------
 
