@@ -766,6 +766,7 @@ def fold_order():
     program.model.start_picture(burst)
     program.payload(burst, 0, 3 * ROW_BEATS + 30)
     program.reset('core', 400)
+    count_unions(program.model)
 
     # Six spots of frame 50 fill the output while spot_ready is low, so its flush holds the trailer, and the end of
     # frame 65534 waits for it for 6 us. The idle time lets the six labels return to the pool first.
@@ -824,14 +825,14 @@ def fold_order():
     program.idle(500)
     program.reset('pix', 200)
     program.end_of_series()
-    fold_beside_row_0(program)
+    joins = fold_beside_row_0(program)
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
 
     # 445 live labels, and the 23 new runs of row 0 of frame 0 take 23 more while the flush frees 286
     pieces = [event for event in program.model.events if event['kind'] == 'piece']
     sizes = [len(flush['spots']) for flush in flushes]
-    if live != 445 or len(pieces) != 50 or sizes != [0, 6, 0, 286, 66, 97, 0, 6, 2]:
+    if live != 445 or len(pieces) != 50 or sizes != [0, 6, 0, 286, 66, 97, 0, 6, 2 + joins]:
         raise ModelError('fold_order: %d live labels, %d pieces, flushes of %r' % (live, len(pieces), sizes))
 
     # frame 71 cuts the stripe in row 200 and the one-pixel root in its last fold, and frame 72 cuts the corner
@@ -841,19 +842,45 @@ def fold_order():
     return flushes
 
 
+def count_unions(model):
+    # the fold queue's pointers count the unions since the last core reset
+    fold = model.fold
+
+    def counted(keep, gone, frame):
+        model.unions += 1
+        fold(keep, gone, frame)
+    model.unions = 0
+    model.fold = counted
+
+
 def fold_beside_row_0(program):
     # At span 1 the last fold of the bar ending frame 71 cuts the one-pixel root of frame 70's row 255. It cuts that
     # record as b, which no accumulation of the bar reaches first, because the stripe that the bar meets first took
     # a lower label in frame 70. The six spots of row 100 use up the labels that the pool's queue kept from before
     # the last flush freed its labels. Row 0 of frame 72 continues the corner spot of frame 71 and cuts it as well,
     # and release 1.1 can send that piece ahead of the fold's.
+    # Joined pairs from row 150 down add unions ahead of the bar, so that the bar's last fold lands in entry 6 of a
+    # wrapped fold queue, below the write pointer, when frame 71 ends. Taken as a fold of frame 72 after the frame
+    # end, it would also cut record a, and its piece would miss frame 71's trailer.
     program.config(1000, 1, 1)
     runs_254, bar_255 = last_row_bar(RUNS_PER_ROW)
     line = stripe(bar_255[0], 200, 254)
     corner = dots(0, 0, 1)
     program.frame(70, program.picture([dots(100, 100, 6, step=8), line, stripe(255, 255, 255)], 9, 1608))
-    program.frame(71, program.picture([corner, line, runs_254, bar_255], 9, 1609))
+
+    # the bar unites 23 roots of row 254 and one of frame 70
+    depth = CONSTANTS['FOLD_QUEUE_DEPTH']
+    last_entry = 6
+    joins = (last_entry + 1 - program.model.unions - RUNS_PER_ROW) % depth
+    joined = []
+    for join in range(joins):
+        y = 150 + 3 * join
+        joined += [dots(100, y, 2), (100, 104, y + 1, y + 1, 3000)]
+    program.frame(71, program.picture([corner, line, runs_254, bar_255] + joined, 9, 1609))
+    if (program.model.unions - 1) % depth != last_entry:
+        raise ModelError('fold_order: the last fold of frame 71 is not queued in entry %d' % last_entry)
     cut_frame(program, 72, program.picture([corner], 9, 1610), 4)
+    return joins
 
 
 def cut_frame(program, number, picture, rows):
