@@ -421,3 +421,64 @@ CR-5 changed the specification before the RTL. The last column reads "open" unti
      - The estimate is restated (about 2,800 cells, 6% of the block).
      - run R15 (synthesis of the changed RTL: 2,984 cells and 1,018
        registers more)
+
+The second part of the change, the input FIFO of 32 beats (specification,
+subsection "Input FIFO of 32 beats"), was reviewed the same way before its
+patch went into the build: pointer wrap, the full and empty tests, the Gray
+counts and their synchronizers, pix_ready's look-ahead, the clear handshake
+after pix and core resets with a full FIFO, the mark bit, test mode, a beat
+written in the cycle of a clear, and the stated bounds, costs and timing. A
+unit simulation of the FIFO at both depths (random traffic through about 100
+pointer wraps, resets at random phases) and scenes of the whole block in
+Verilator showed no fault in the FIFO's logic. Findings CR-6 to CR-10
+changed the bounds, the interface and the figures.
+
+.. list-table:: Findings on the input FIFO of 32 beats
+   :header-rows: 1
+   :widths: 6 38 8 36 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CR-6
+     - A run in row 255 with 31 folds and 24 runs in row 0 was stated free
+       of backpressure, but beside a 250-record flush the emitter's reads
+       fall among row 0's accumulations and the link stalls 3 pix cycles (1
+       at 30 folds, 0 at 29).
+     - moderate
+     - The bound is f <= 31 with no large flush at that frame end and
+       f <= 29 beside a flush of 250 records, derived with the reads' term.
+     - open
+   * - CR-7
+     - The interface promised pix_ready high at the full link rate with
+       spot_ready high and at most 250 records a flush. A run with 47 folds
+       meets those conditions and stalls 23 pix cycles (1.0: 39).
+     - moderate
+     - The interface limits the promise to union patterns within the
+       specification's link bounds and states that beyond them pix_ready
+       can fall for a bounded time with nothing lost.
+     - ``beyond_last_row`` (the 47-fold run, records exact)
+   * - CR-8
+     - The 64-beat figure for the 47-fold run held only away from a flush.
+       Beside a 250-record flush the run stalls 43 pix cycles at 32 beats
+       and would need about 75 beats.
+     - minor
+     - Both cases are stated.
+     - none (a figure)
+   * - CR-9
+     - The release 1.1 bounds table and the frame-boundary condition still
+       used the 16-beat FIFO, so the pairs beside a flush read 18 runs in
+       one place and 24 in another.
+     - minor
+     - A table of the bounds with 32 beats replaces the first part's
+       table, and the first part's subsection says which FIFO it assumes.
+     - none (a statement)
+   * - CR-10
+     - Three figures did not follow from their sources: 37.8 for 34.8
+       cycles, 1,044 new registers for 1,049 (five on core_clk), and a
+       rounding of 58.9 up to 59.
+     - minor
+     - The figures are corrected.
+     - none (figures)

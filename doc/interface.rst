@@ -54,9 +54,13 @@ transfers.
 
 pix_ready is low while the pix or the core domain is in reset, until the core
 has cleared its label table after a core reset, and while test_mode is 1. At
-the full link rate, with spot_ready high, at most 250 spot records a flush
-and no parent chain longer than the loader absorbs (specification, section
-Throughput), pix_ready stays high after the first header.
+the full link rate, with spot_ready high, at most 250 spot records a flush,
+no parent chain longer than the loader absorbs and union patterns within the
+link bounds (specification, sections Throughput and Change for release 1.1),
+pix_ready stays high after the first header. Beyond those bounds pix_ready
+can fall for a bounded time, about three core cycles for each fold of one run
+beyond what the fold queue and the input FIFO absorb, and no beat or record
+is lost.
 
 Spot port
 ---------

@@ -1307,6 +1307,10 @@ reasons.
 Link bounds of release 1.1
 --------------------------
 
+This subsection gives the bounds of the first part of the change, with the
+16-beat input FIFO of release 1.0. The second part doubles the FIFO, and the
+bounds of the release are under `Input FIFO of 32 beats`_.
+
 In the changed design an accumulation takes two cycles of the accumulator
 and a fold three. The first fold after an accumulation starts two cycles
 later, and the second accumulation after a fold can lose two cycles to the
@@ -1347,7 +1351,7 @@ stall (after bars over 12, 16 and 20 runs, 3, 4 and 10). Beside a flush of
 250 records the row-0 limit of a flush applies, and 24 union-free runs in
 row 0 stall about 6 pix cycles in the model (design review finding CR-2).
 Run R15 measured one pix cycle of stall for the bar over 24 runs ending a
-frame with 24 runs in row 0, where the condition gives 37.8 cycles against
+frame with 24 runs in row 0, where the condition gives 34.8 cycles against
 29.
 A row 0 that continues the spot of the last bar, which needs a spot reaching
 from row 0 to row 255 of the frame, has its accumulation held until the
@@ -1415,18 +1419,46 @@ The FIFO keeps its structure. Each entry is written through a clock gate of
 its own, the pointers are Gray counts one bit wider (6 bits) with the same
 two-flop synchronizers and the same third register on the read side, and
 pix_ready, the clear handshake, the mark bit and test mode act as described
-under `Input FIFO`_. The storage grows to 32 x 65 bits on pix_clk.
+under `Input FIFO`_. The storage grows to 32 x 65 bits on pix_clk, and the
+pointer copies, the pointer stage and both Gray counts grow to 6 bits.
 
-At the link rate 32 beats take 58.9 core cycles, so the right side of the
-burst condition under `Link bounds of release 1.1`_ becomes 59 instead of 29.
-With it the pairs beside a 250-record flush are free of backpressure up to
-RUNS_PER_ROW runs (backlog about 57 cycles at 24 runs), and so is a bar over
-up to RUNS_PER_ROW runs ending a frame, with up to RUNS_PER_ROW runs in row 0
-(37.8 cycles), beside a flush too. A run in row 255 with f folds holds the
-resolver about 26 + 3 (f - 24) cycles, and about 10 more pass for row 0 and
-the frame events, so it is free for f <= 31. The run with 47 folds still
-stalls the link (run R16: 23 pix cycles with 24 runs in row 0), and would
-need about 100 cycles of buffering, a FIFO of 64 beats.
+At the link rate 32 beats take 58.9 core cycles (16 beats 29.4), so the right
+side of the burst condition and of the frame-boundary condition under `Link
+bounds of release 1.1`_ becomes 58.9, and the bounds of release 1.1 are those
+of the table below, which replace the table in that subsection (design review
+finding CR-9). The pairs beside a 250-record flush are free of backpressure up
+to RUNS_PER_ROW runs (backlog about 57 cycles at 24 runs), and so is a bar
+over up to RUNS_PER_ROW runs ending a frame, with up to RUNS_PER_ROW runs in
+row 0 (34.8 cycles), beside a flush too. A run in row 255 with f folds holds
+the resolver about 26 + 3 (f - 24) cycles, and about 10 more pass for row 0
+and the frame events, so with no large flush at that frame end it is free for
+f <= 31. Beside a flush of 250 records the emitter's reads fall among row 0's
+accumulations at two cycles each, and the bound is f <= 29 (design review
+finding CR-6). The run with 47 folds still stalls the link (run R16: 23 pix
+cycles with 24 runs in row 0). With no flush beside it, about 100 cycles of
+buffering, a FIFO of 64 beats, would absorb it. Beside a 250-record flush the
+same run stalls 43 pix cycles at 32 beats and would need about 75 beats, a
+FIFO of 128 (design review finding CR-8).
+
+.. table:: Densest patterns free of link backpressure with the FIFO of 32 beats
+
+   ==========================  ==================  ============================================
+   pattern                     bound               measured (design review of the FIFO)
+   ==========================  ==================  ============================================
+   pair of rows                k = 24              0 stall cycles
+   three zones                 k = 19              0 at k = 20, 28 at k = 21
+   pair beside a 250-record    k = 24              0 at k = 24, first rows 0 to 8
+   flush
+   three zones beside a flush  k = 16              0 at k = 16, 9 at k = 17
+   bar ending a frame, 24      k = 24, with or     0 at k = 24 with and without the flush
+   runs in row 0               without a flush
+   run in row 255 with f       f = 31, or 29       no flush: 0 at f = 32, 1 at 33. Beside the
+   folds, 24 runs in row 0     beside a 250-       flush: 0 at 29, 1 at 30, 3 at 31
+                               record flush
+   ==========================  ==================  ============================================
+
+The three-zone bounds follow from the burst condition with 58.9
+(7.16 k <= 139) and, beside a flush, from the row budget (5k + 33 <= 117.76).
 
 .. table:: Figures of the FIFO of 32 beats on the RTL (run R16)
 
@@ -1440,9 +1472,10 @@ need about 100 cycles of buffering, a FIFO of 64 beats.
    registers                                           12,805    13,854
    ==================================================  ========  ===========
 
-The 1,044 new registers are on pix_clk (1,040 of storage, the rest the wider
-pointer and its synchronizer), which doubles that clock's sinks from about
-1,074 to about 2,119, with 16 more clock gates. The pointer's Gray chain from
+Of the 1,049 new registers, 1,044 are on pix_clk (1,040 of storage and the
+wider write count), which doubles that clock's sinks from about 1,069 to
+about 2,113, with 16 more clock gates, and 5 on core_clk (the wider read
+count and the write pointer's synchronizer and third register). The pointer's Gray chain from
 the read side through the parser is one bit longer and lost 0.44 ns in
 synthesis with ideal clocks (R16).
 
