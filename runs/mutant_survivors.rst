@@ -74,3 +74,13 @@ of the four only inside the sign-off's mutant group; the reasons are readings
 of the RTL, and the four were not applied again by hand to a scratch copy.
 R13's mutant group, at the same RTL, and the CI runs' mutant groups at
 commits 348723b and 91b9304 drew the same four survivors.
+
+Release 1.1 draw
+----------------
+
+The release 1.1 configuration draws from the patched copy of the sources.
+Run R17 (commit 155d444, both parts of the change) caught 26 of 30 and 20 of
+20 in control logic, and its four survivors are the same four changes as
+above, numbered 1, 14, 15 and 29. A fifth survivor of the first draw, in the
+closed-frame flags of the fold queue, was caught once fold_order gained the
+scene of a wrapped queue at a frame end.
