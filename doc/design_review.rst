@@ -450,7 +450,9 @@ changed the bounds, the interface and the figures.
      - moderate
      - The bound is f <= 31 with no large flush at that frame end and
        f <= 29 beside a flush of 250 records, derived with the reads' term.
-     - open
+     - ``beyond_last_row`` (a run with 29 folds in row 255 beside the
+       250-record flush, 24 runs in row 0, a window with a goal of 0 stall
+       cycles)
    * - CR-7
      - The interface promised pix_ready high at the full link rate with
        spot_ready high and at most 250 records a flush. A run with 47 folds

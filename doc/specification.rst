@@ -1534,8 +1534,8 @@ Tests
 
 The bench runs the beyond-bounds scenes as two runs of their own
 (``beyond_burst`` with the pairs beside a flush and the three zones,
-``beyond_last_row`` with the two last-row flushes and the bar ending a
-frame) and prints the link stall cycles of their windows and their longest
+``beyond_last_row`` with the two last-row flushes, the bar ending a frame
+and the run with 29 folds in row 255 beside a 250-record flush) and prints the link stall cycles of their windows and their longest
 bounded flush, which the sign-off of release 1.1 holds to 0 and 1,100 cycles
 as goals. The cases of the design review of the change are the scenes of a
 third run, ``fold_order``, which checks every record and piece. Every 1.0

@@ -689,6 +689,14 @@ def beyond_burst():
     return flushes
 
 
+def last_row_run(roots):
+    # one-pixel roots in row 255 two columns left of the runs of row 254, and the next frame's last rows, whose run in
+    # row 255 starts at the first root and unites the 24 runs above with every root: 23 + roots folds
+    runs_254, bar_255 = last_row_bar(RUNS_PER_ROW)
+    left = bar_255[0] - 2
+    return (left, left, 255, 255, 3000, 0, 4, 0, roots, 1), [runs_254, (left, 255, 255, 255, 3000)]
+
+
 def last_row_flushes(program):
     empty = program.picture([], 9, 1501)
     wide_bar = last_row_bar(RUNS_PER_ROW)
@@ -704,22 +712,41 @@ def last_row_flushes(program):
 
     # 250 records closing behind a run in row 255 that unites 24 roots of row 254 with 24 of the previous frame's
     # row 255
-    runs_254, bar_255 = wide_bar
-    left = bar_255[0] - 2
-    program.frame(10, program.picture(SQUARES + [(left, left, 255, 255, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1510))
-    program.frame(11, program.picture([runs_254, (left, 255, 255, 255, 3000)], 9, 1511))
+    old_roots, last_rows = last_row_run(RUNS_PER_ROW)
+    program.frame(10, program.picture(SQUARES + [old_roots], 9, 1510))
+    program.frame(11, program.picture(last_rows, 9, 1511))
     program.frame(12, empty, rows=CLOSING_ROWS)
     program.bound_flush(FLUSH_BOUND)
     program.reset('pix', 200)
     program.end_of_series()
 
 
-# the last-row flushes and the bar ending a frame as one bench run
+# the run in row 255 at the bound beside a flush (design review finding CR-6)
+FOLDS_BESIDE_FLUSH = 29
+
+
+def folds_beside_flush(program):
+    old_roots, last_rows = last_row_run(FOLDS_BESIDE_FLUSH - RUNS_PER_ROW + 1)
+    program.frame(30, program.picture(SQUARES + [old_roots], 9, 1530))
+
+    # 250 records close at the end of frame 31, beside the 24 runs of row 0 of frame 32
+    count_unions(program.model)
+    stall_free(program, 31, program.picture(last_rows, 9, 1531))
+    if program.model.unions != FOLDS_BESIDE_FLUSH:
+        raise ModelError('beyond_last_row: the run in row 255 makes %d folds' % program.model.unions)
+    program.frame(32, program.picture([(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)], 9, 1532), rows=CLOSING_ROWS)
+    program.bound_flush(FLUSH_BOUND)
+    cut_window(program)
+
+
+# the last-row flushes, the bar ending a frame and the folds beside a flush as one bench run
 def beyond_last_row():
     program = beyond_start('beyond_last_row')
     last_row_flushes(program)
     program.drain()
     boundary_scene(program, 20)
+    program.drain()
+    folds_beside_flush(program)
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
     return flushes
