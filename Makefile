@@ -250,13 +250,20 @@ clean:
 
 # checks on every landing: sign-off's function groups, then the flow through placement with its own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-CI_STEPS := function-checks saturation-run saturation-run-fails place check-constraints check-constraints-fails equivalence x-defaults x-defaults-fails \
-  check-floorplan check-floorplan-fails signoff-early
+CI_STEPS := function-checks eco-function-checks saturation-run saturation-run-fails place check-constraints check-constraints-fails \
+  equivalence x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the same groups for release 1.1, on the patched copy of the sources
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
+
+eco-function-checks: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 include tests/checks.mk
+include eco/eco.mk

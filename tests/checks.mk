@@ -37,10 +37,11 @@ netlist_edit = python3 tests/netlist_edit.py --case $(1) --netlist $(2) --chains
 # beyond the time that those runs share) and the beyond-bounds case; the testbench's core clock period is the first
 # clock's, as in the bench's own runs
 BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
-# $(call rtl_case_run,TEST,LOG)
+# $(call rtl_case_run,TEST,LOG) with the testbench of the sources checked
+TESTBENCH ?= tb/dace_spf_tb.sv
 define rtl_case_run
 @mkdir -p $(CHECKS) $(LOGS)
-@printf '%s\n' $(RTL_FILES) tb/dace_spf_tb.sv $(NETLIST_MODELS) > $(CHECKS)/rtl_case.f
+@printf '%s\n' $(RTL_FILES) $(TESTBENCH) $(NETLIST_MODELS) > $(CHECKS)/rtl_case.f
 @echo "simulator: dace_spf_tb +test=$(1) on the RTL"
 @$(call simulate_rtl,dace_spf_tb,$(CHECKS)/rtl_case.f,+test=$(1) +period_ns=$(BENCH_PERIOD_NS)) > $(2) 2>&1; echo $$? > $(2).status
 @grep -E "flushes|ERROR|BENCH" $(2) | tail -4
@@ -155,8 +156,10 @@ hold-report: $(TREE_DB)
 	@test "$$(cat $(LOGS)/hold_report.log.status)" = 0
 
 # starting utilization with the scan flops in, and that of the last layout
+UTILIZATION_START_DB ?= $(BUILD)/2_scan.odb
+
 utilization: $(CHECK_DEF)
-	$(call report_run,scripts/check_utilization.tcl,$(LOGS)/utilization_start.log,utilization,$(REPORTS)/utilization_start.txt,UTILIZATION_DB=$(BUILD)/2_scan.odb UTILIZATION_STAGE=start)
+	$(call report_run,scripts/check_utilization.tcl,$(LOGS)/utilization_start.log,utilization,$(REPORTS)/utilization_start.txt,UTILIZATION_DB=$(UTILIZATION_START_DB) UTILIZATION_STAGE=start)
 	$(call report_run,scripts/check_utilization.tcl,$(LOGS)/utilization_final.log,utilization,$(REPORTS)/utilization_final.txt,UTILIZATION_DB=$(CHECK_DEF) UTILIZATION_STAGE=final)
 	@test "$$(cat $(LOGS)/utilization_start.log.status)" = 0 && test "$$(cat $(LOGS)/utilization_final.log.status)" = 0
 
