@@ -25,12 +25,22 @@ layout.
 
 Release 1.0 is frozen. Its RTL, testbench and bench cases are locked, and its
 flow scripts and constraints stay as they are, so `make` rebuilds the 1.0
-database byte for byte as R14 built it. The next release, 1.1, is a functional
-ECO on that routed database for the first two open items. Its change is
-specified and reviewed first (specification, section "Change for release
-1.1"; design review, section "Release 1.1 change"), and its RTL and test change
-will be a patch in `eco/` that the build applies to a copy of the frozen
-sources.
+database byte for byte as R14 built it.
+
+**Release 1.1 is in work and not signed off.** It is a functional ECO on the
+1.0 layout for the first two open items, in two parts: a four-place piece
+queue with a frame end that passes the queued folds, and an input FIFO of 32
+beats (specification, section "Change for release 1.1"). Both parts were
+specified and reviewed before their RTL (design review, findings CR-1 to
+CR-10), and their RTL and testbench changes are the patches in `eco/`, which
+the build applies to a copy of the frozen sources in
+`build/dace_spf_eco/src`. On that copy the function groups of the release 1.1
+sign-off configuration, `signoff/dace_spf_eco.toml`, pass (run R17, commit
+155d444): no link stall in the beyond-bounds windows, the longest bounded
+flush 1,044 core cycles, both goals of the configuration met on the RTL,
+mutants 26 of 30. CI runs these groups on every landing. The ECO stage on the
+routed 1.0 database, the layout of 1.1 and its whole sign-off are the open
+work; until they pass, 1.0 stays the signed-off release.
 
 ![routed dace_spf](doc/images/dace_spf.png)
 
@@ -185,7 +195,8 @@ The test command, as CI runs it:
     make ci
 
 It runs the sign-off command's function groups (lock, design, bench, coverage,
-mutants), the saturation run on the RTL and its failing case, then the flow through placement with its checks (constraints in both
+mutants) for release 1.0 and for release 1.1 on the patched copy of the
+sources, the saturation run on the RTL and its failing case, then the flow through placement with its checks (constraints in both
 modes and their bad inputs, equivalence of the placed netlist with the RTL and
 the proof that its x settings are sound, with its bad input, the
 floorplan and scan check and its bad input, the early sign-off run), and ends
@@ -201,10 +212,12 @@ with a pass and fail count.
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
 | `make beyond-bounds-run` | the patterns beyond the measured bounds on the RTL, a listed miss: it prints each scene's stall cycles and flush length and fails while they miss, and names any other failure as unexpected |
+| `make eco-sources`, `make eco-function-checks` | release 1.1: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
+| `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.1: synthesis of the patched copy, the comparison with 1.0's synthesis, the ECO on the routed 1.0 database, its GDS and views, and the equivalence of its netlist with the patched RTL (in work, see above) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
-machine), Verilator, OpenROAD and OpenSTA, KLayout, Yosys (the x-default proof), Python 3, GNU make, the IHP SG13G2 PDK
+machine), Verilator, OpenROAD and OpenSTA, KLayout, Yosys (the x-default proof), Python 3 with pycosat from PyPI (the ECO's comparison), GNU make and patch, the IHP SG13G2 PDK
 in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). Flat timing across a hierarchy does not
