@@ -46,6 +46,12 @@ Layout
    eco: cone after repair                 func_slow   worst setup slack   -3.301 ns  worst hold slack    0.098 ns
    eco: cone on global routes             func_slow   worst setup slack   -4.645 ns  worst hold slack   -0.486 ns
    eco: cone on global routes             func_fast   worst setup slack    3.052 ns  worst hold slack   -0.308 ns
+   eco: router violations: 0
+   eco: step detailed route                1658 s, peak memory 6.9 GB
+   eco: cells added 26339, removed 13430, resized 0, moved 0; nets rerouted 38395
+   eco: cone routed, extracted            func_slow   worst setup slack   -4.451 ns  worst hold slack   -0.504 ns
+   eco: cone routed, extracted            func_fast   worst setup slack    3.164 ns  worst hold slack   -0.222 ns
+   eco: wall time 1839 s
 
 The four new piece places of the accumulator were tapped on the core_clk
 tree with their registers foreseen at 2.57 to 2.63 ns against a routed mean
@@ -56,7 +62,12 @@ the tree's routed mean of 1.983 ns. The new cells were placed first at the
 mean of their pins, and the changed cone missed setup by 32.7 ns at that
 point, far from the structure that the change was to have (within about 5%
 of the period at placement); repair brought it to -3.3 ns, and global routing
-to -4.6 ns with hold missed by 0.49 ns. No cell of 1.0 was moved.
+to -4.6 ns with hold missed by 0.49 ns. Detailed routing took 28 minutes and
+left no violation. After extraction the changed logic misses setup by 4.451
+ns at the slow corner and hold by 0.504 ns at the slow and 0.222 ns at the
+fast corner. In all 26,339 cells were added, with the repairs' buffers, and
+38,395 nets rerouted. No cell of 1.0 was moved. The whole ``make eco`` took
+43 minutes.
 
 Result and next steps
 ---------------------
@@ -76,6 +87,5 @@ logic. The next attempt at the stage needs three things, in this order:
   with the 1.0 cells fixed, so that the changed cone's slack at placement
   can be judged against the period before repair.
 
-The detailed route and the extraction of this run, its GDS, views and
-sign-off were not reached in time and are not recorded. The whole sign-off
-of both configurations was not run.
+The GDS, views and sign-off of this layout were not made, and the whole
+sign-off of both configurations was not run.

@@ -41,7 +41,7 @@ flush 1,044 core cycles, both goals of the configuration met on the RTL,
 mutants 26 of 30. CI runs these groups on every landing. The ECO stage on the
 routed 1.0 database (`make eco`) runs end to end, but its first run on the
 change (R18, commit f15ea72) replaced 13,430 cells for 4,834 changed cones,
-missed setup by 4.645 ns and hold by 0.308 ns at global route, and hung the
+missed setup by 4.451 ns and hold by 0.504 ns after routing, and hung the
 FIFO's new clock gates outside the pix_clk window; both misses stand in
 `signoff/pending` under the release 1.1 configuration, with the next steps in
 R18's record. The layout of 1.1 and the whole sign-off of both
