@@ -94,17 +94,19 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD_ECO) $(foreach file,final.
 $(BUILD_ECO)/final.gds: $(BUILD_ECO)/final.def FORCE
 	@$(ECO_MAKE) gds
 
-# the views are made again whole whenever the layout is newer than they are
+# the views are made again whole when the contents of the layout's outputs or the view scripts change
 eco-views: $(BUILD_ECO)/views.done
 
-$(BUILD_ECO)/views.done: $(BUILD_ECO)/final.odb $(BUILD_ECO)/final.gds
+$(ECO_STAMPS)/views: $(BUILD_ECO)/final.gds FORCE
+	$(call stamp,$@,$(addprefix $(BUILD_ECO)/,final.def final.v final.spef final.gds) flow/views.tcl \
+	  flow/handoff_sdc.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl constraints/func.sdc constraints/shift.sdc,$(SETTINGS))
+
+$(BUILD_ECO)/views.done: $(ECO_STAMPS)/views
 	@rm -rf $(BUILD_ECO)/views $@
 	@$(ECO_MAKE) views
 	@touch $@
 
 # equivalence of the routed ECO netlist with the patched RTL, by the release recipe
-ECO_EQUIVALENCE := $(BUILD_ECO)/equivalence
-
 eco-equivalence: $(BUILD_ECO)/equivalence.ok
 
 $(BUILD_ECO)/reference.v: RTL_FILES = $(ECO_RTL_FILES)
