@@ -13,6 +13,13 @@ ROUTER_VERSION = laypnr --version
 # copies of the clock multiplexers or gates
 export ROUTER_CTS_OPTIONS := -max_skew 0.25 -no_gate_clones
 
+# options of the router's repair in the ECO: the repair moves no cell and does not place the die again, since the
+# cells of the release stay where they are
+export ROUTER_ECO_REPAIR_OPTIONS := -skip_cell_moves -skip_placing_again
+
+# the router's repair on extracted parasitics for the ECO's routed stage, a Tcl file that defines routed_repair
+export ROUTER_ECO_ROUTED_REPAIR := tools/eco_routed_repair.tcl
+
 # messages by which the router tells of an SDC name or list that matched nothing
 ROUTER_SDC_MISSES := STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0367|STA-0368|STA-0471
 
