@@ -36,7 +36,16 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -stages $out/stages
+# An ECO builds its operators as the release's synthesis built them (SYNTH_LIKE, the file of report_choices), so that
+# logic the change leaves alone keeps its cells; a run asked for that file writes it (SYNTH_CHOICES).
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
+if {[info exists env(SYNTH_CHOICES)] && $env(SYNTH_CHOICES) ne ""} {
+  report_choices > $env(SYNTH_CHOICES)
+}
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
