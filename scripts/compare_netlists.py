@@ -1048,7 +1048,9 @@ def main():
 
     # The changed endpoints' cones are followed down the layout and the new netlist side by side. A layout cell is
     # kept and only its inputs are changed where every pin that it drives wants the same new signal and the new
-    # netlist makes that signal with a cell of the same kind; buffers and inverters of the layout pass the wish on.
+    # netlist makes that signal with a cell of the same kind on at most one other input signal; buffers and inverters
+    # of the layout pass the wish on. (A cell of the same kind with several other inputs is most often other logic,
+    # and a wish that only simulation backed, not the structure, gave wrong next states in the sign-off's proof.)
     # Elsewhere the pin is moved to a copy of the new cone, built on the layout's own signals where they are equal.
     def plain(net, inverted=False):
         for _ in range(64):
@@ -1130,14 +1132,19 @@ def main():
                 input_pin, input_net = layout.input_pins(cell)[0]
                 wishes[(cell, input_pin)] = (wish_net, inverted ^ (kind == "inverter"))
                 taken = True
-            elif not inverted and new_source is not None and new_source[0] != "<port>" \
+            elif kind != "constant":
+                alike = not inverted and new_source is not None and new_source[0] != "<port>" \
                     and not library.is_sequential(new.master(new_source[0])) \
-                    and base_type(new.master(new_source[0])) == base_type(master) and new_source[1] == pin \
-                    and kind != "constant":
-                new_pins = dict(new.input_pins(new_source[0]))
-                for input_pin, input_net in layout.input_pins(cell):
-                    wishes[(cell, input_pin)] = plain(new_pins[input_pin])
-                taken = True
+                    and base_type(new.master(new_source[0])) == base_type(master) and new_source[1] == pin
+                if alike:
+                    new_pins = dict(new.input_pins(new_source[0]))
+                    alike_wishes = {input_pin: plain(new_pins[input_pin]) for input_pin, _ in layout.input_pins(cell)}
+                    alike = sum(not same(input_net, alike_wishes[input_pin])
+                                for input_pin, input_net in layout.input_pins(cell)) <= 1
+                if alike:
+                    for input_pin, _ in layout.input_pins(cell):
+                        wishes[(cell, input_pin)] = alike_wishes[input_pin]
+                    taken = True
             if taken:
                 reworked.add(cell)
                 for _, input_net in layout.input_pins(cell):
@@ -1146,6 +1153,96 @@ def main():
         for load, label in zip(loads, labels):
             if label is not None and not same(net, label):
                 moved[load] = make(label)
+
+    # The layout with these edits is built and simulated with the same values at registers and ports as the other
+    # netlists, and every endpoint is compared with its new cone. Where the edited cone still reads a removed register,
+    # or differs from the new cone in the simulation, the endpoint's pin is moved to a copy of its whole new cone
+    # instead. Simulation finds a fault only where the random values show it; the proof of the routed netlist against
+    # the synthesized one is the check that counts.
+    def patched_layout():
+        patched = Netlist.__new__(Netlist)
+        patched.library = library
+        patched.inputs = list(layout.inputs)
+        patched.outputs = list(layout.outputs)
+        patched.widths = layout.widths
+        patched.input_cache = {}
+        patched.order = []
+        patched.cells = {cell: (master, dict(pins)) for cell, (master, pins) in layout.cells.items()}
+        ports = {}
+        for edit in edits:
+            if edit[0] == "remove":
+                patched.cells.pop(edit[1], None)
+            elif edit[0] == "cell":
+                patched.cells[edit[1]] = (edit[2], {})
+            elif edit[0] == "connect":
+                patched.cells[edit[1]][1][edit[2]] = edit[3]
+            elif edit[0] == "tie":
+                patched.cells[edit[1]][1][edit[2]] = f"<const{edit[3]}>"
+        for (cell, pin), target in moved.items():
+            net = target[1][0] if target[0] == "nets" else f"<const{target[1]}>"
+            if cell == "<port>":
+                ports[pin] = net
+            else:
+                patched.cells[cell][1][pin] = net
+        patched.connect()
+        return patched, ports
+
+    patched, patched_ports = patched_layout()
+    patched_shape = shapes.of_netlist(patched, "patched")
+    prover.signatures.append(prover.simulate(patched, patched_shape))
+    # An endpoint is wrong where its edited cone still reads a net that nothing drives any more (the output of a
+    # removed register), or, for a changed endpoint, where it differs from the new netlist in the simulation.
+    undriven = {}
+
+    def reads_undriven(net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in undriven:
+                pending.pop()
+                continue
+            if current.startswith("<const"):
+                undriven[current] = False
+                pending.pop()
+                continue
+            source = patched.driver.get(current)
+            if source is None:
+                undriven[current] = True
+                pending.pop()
+                continue
+            if source[0] == "<port>" or library.is_sequential(patched.master(source[0])):
+                undriven[current] = False
+                pending.pop()
+                continue
+            inputs = [input_net for _, input_net in patched.input_pins(source[0])]
+            waiting = [input_net for input_net in inputs if input_net not in undriven]
+            if waiting:
+                pending.extend(waiting)
+                continue
+            undriven[current] = any(undriven[input_net] for input_net in inputs)
+            pending.pop()
+        return undriven[net]
+
+    changed_set = set(changed)
+    added_set = set(added)
+    wrong = []
+    reading_removed = 0
+    for key in sorted(new_ends):
+        cell, pin = key
+        if cell != "<port>" and (cell in added_set or library.is_clock_pin(new.master(cell), pin)):
+            continue
+        new_net = new.cells[cell][1][pin] if cell != "<port>" else pin
+        patched_net = patched_ports.get(pin, pin) if cell == "<port>" else patched.cells[cell][1].get(pin)
+        if patched_net is None or reads_undriven(patched_net):
+            wrong.append(key)
+            reading_removed += 1
+        elif key in changed_set and prover.signatures[-1][patched_net] != prover.signatures[1][new_net]:
+            wrong.append(key)
+    for key in wrong:
+        cell, pin = key
+        moved[key] = make(plain(new.cells[cell][1][pin] if cell != "<port>" else pin))
+    print(f"compare: {len(wrong)} endpoints copied whole after the check of the edited layout, {reading_removed} of them "
+          f"for reading a removed register")
 
     for (cell, pin), target in sorted(moved.items()):
         if cell == "<port>":
