@@ -37,7 +37,8 @@ export SYNTH_THREADS
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci function-checks signoff own-checks synth floorplan scan pdn global-place scan-stitch place check-constraints check-constraints-fails equivalence \
-  x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early ci-flow picture congestion-map versions clean FORCE
+  x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early ci-flow picture congestion-map versions clean FORCE \
+  signoff-runs
 
 # stages, each a database restarted from the one before
 synth: $(BUILD)/synth.v
@@ -222,11 +223,11 @@ OWN_CHECKS := scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clo
   saturation-fold-run-fails handoff-sdc-check handoff-sdc-check-fails abstract-check abstract-check-fails models-check \
   models-check-fails
 
-# $(call run_steps,LABEL,TARGETS): every target in turn, then one closing line of passes and failures
+# $(call run_steps,LABEL,TARGETS[,MAKE CALL]): every target in turn, then one closing line of passes and failures
 define run_steps
 @passed=0; failed=0; \
 for step in $(2); do \
-  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+  if $(or $(3),$(MAKE) --no-print-directory) $$step; then passed=$$((passed + 1)); \
   else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
 done; \
 echo "$(1): $$passed passed, $$failed failed"; \
@@ -236,13 +237,33 @@ endef
 own-checks:
 	$(call run_steps,checks,$(OWN_CHECKS))
 
-# the whole sign-off on a pinned core count; SIGNOFF_FLAGS=--record keeps its figures in runs/signoff.csv
-SIGNOFF_CORES := 12
+# the whole sign-off of both releases, then the own checks on both layouts
+SIGNOFF_INPUTS := gds views eco-gds eco-views
+
+signoff: $(SIGNOFF_INPUTS)
+	$(call run_steps,signoff,signoff-runs own-checks eco-own-checks)
+
+# Both runs go side by side on pinned cores, each with its own output folder, and SIGNOFF_FLAGS goes to both. With
+# --record each writes its figures to runs/signoff.csv under its configuration's name.
+SIGNOFF_CORES := 7
+ECO_SIGNOFF_CORES := 7
 SIGNOFF_FLAGS :=
-signoff: gds views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)_eco
+
+# A run refuses an output folder that holds files it did not write, so the console logs lie beside the folders.
+# Jobs started with & ignore Ctrl-C in a shell without job control, so the trap stops both runs.
+signoff-runs: $(SIGNOFF_INPUTS)
+	@mkdir -p $(sort $(dir $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)))
+	@echo "signoff: $(SIGNOFF_CONFIG) on $(SIGNOFF_CORES) cores and $(ECO_SIGNOFF_CONFIG) on $(ECO_SIGNOFF_CORES)," \
+	  "logs in $(SIGNOFF_OUT).log and $(ECO_SIGNOFF_OUT).log"
+	@trap 'kill $$release $$eco 2>/dev/null' INT TERM HUP; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT).log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	exit $$status
 
 clean:

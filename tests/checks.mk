@@ -163,11 +163,13 @@ utilization: $(CHECK_DEF)
 	$(call report_run,scripts/check_utilization.tcl,$(LOGS)/utilization_final.log,utilization,$(REPORTS)/utilization_final.txt,UTILIZATION_DB=$(CHECK_DEF) UTILIZATION_STAGE=final)
 	@test "$$(cat $(LOGS)/utilization_start.log.status)" = 0 && test "$$(cat $(LOGS)/utilization_final.log.status)" = 0
 
+PLAIN_TREE_START ?= $(BUILD)/PLACED.def
+
 # a stock tree on the placed design misses the windows, and hold repair to a wide margin overruns the area target
-$(CHECKS)/heavy_hold.odb: $(BUILD)/PLACED.def tests/cases/plain_tree.tcl
+$(CHECKS)/heavy_hold.odb: $(PLAIN_TREE_START) tests/cases/plain_tree.tcl
 	@mkdir -p $(CHECKS) $(LOGS)
 	@echo "router: tests/cases/plain_tree.tcl"
-	@REPORT_DB=$(BUILD)/PLACED.def REPORT_THREADS=$(CHECK_THREADS) PLAIN_TREE_DB=$(CHECKS)/plain_tree.odb \
+	@REPORT_DB=$(PLAIN_TREE_START) REPORT_THREADS=$(CHECK_THREADS) PLAIN_TREE_DB=$(CHECKS)/plain_tree.odb \
 	  HEAVY_HOLD_DB=$@ $(ROUTER_RUN) tests/cases/plain_tree.tcl > $(LOGS)/plain_tree.log 2>&1 \
 	  || { tail -5 $(LOGS)/plain_tree.log; exit 1; }
 
@@ -230,9 +232,13 @@ $(HANDOFF)/project_%.txt: $(BUILD)/final.v $(BUILD)/final.spef constraints/func.
 $(HANDOFF)/views_%.txt: $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).spef $(VIEW_SDCS) scripts/port_slacks.tcl
 	$(call port_table,$*,$(VIEWS)/$(DESIGN_TOP).v,$(VIEWS)/$(DESIGN_TOP).spef,$(VIEWS)/$(DESIGN_TOP).$(word 1,$(subst _, ,$*)).sdc,$@)
 
+# A build whose outputs the release recipes must not remake names them in OLD_FILES, because make passes its -o
+# options to no nested call.
+OLD_FILES ?=
+
 # every port's worst setup and hold slack in both modes at both corners within 5 ps of the project's constraints
 handoff-sdc-check: $(VIEW_SDCS) $(VIEW_COPIES)
-	@$(MAKE) --no-print-directory -s -j 8 $(HANDOFF_TABLES)
+	@$(MAKE) --no-print-directory -s -j 8 $(addprefix -o ,$(OLD_FILES)) $(HANDOFF_TABLES)
 	@cat $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/project_$(scene).txt) > $(HANDOFF)/project.txt
 	@cat $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/views_$(scene).txt) > $(HANDOFF)/views.txt
 	@mkdir -p $(REPORTS)
@@ -262,23 +268,26 @@ handoff-sdc-check-fails: $(HANDOFF)/project_func_slow.txt $(VIEW_SDCS) $(VIEW_CO
 	    echo "the hand-off check failed on parasitics it could not read, as it must"; \
 	  else echo "the hand-off check ran without its parasitics"; exit 1; fi
 
+# the routed block whose pins and outline the abstract must have
+ABSTRACT_DEF ?= $(BUILD)/final.def
+
 # $(call abstract_check,LEF,LOG) writes the exit status to LOG.status
 define abstract_check
 @mkdir -p $(LOGS)
 @echo "openroad: scripts/check_abstract.tcl on $(notdir $(1))"
-@DESIGN_TOP=$(DESIGN_TOP) ABSTRACT_LEF=$(1) ROUTED_DEF=$(BUILD)/final.def CELL_LEFS="$(SC_LEF) $(MACRO_LEFS)" \
+@DESIGN_TOP=$(DESIGN_TOP) ABSTRACT_LEF=$(1) ROUTED_DEF=$(ABSTRACT_DEF) CELL_LEFS="$(SC_LEF) $(MACRO_LEFS)" \
   openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl > $(2) 2>&1; echo $$? > $(2).status
 @grep "^abstract:" $(2) || tail -5 $(2)
 endef
 
 # the abstract read as a macro in a fresh layout session, its pins where the routed block has them, on their
 # planned edges and layers, and nothing on TopMetal2
-abstract-check: $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/final.def scripts/check_abstract.tcl
+abstract-check: $(VIEWS)/$(DESIGN_TOP).lef $(ABSTRACT_DEF) scripts/check_abstract.tcl
 	$(call abstract_check,$(VIEWS)/$(DESIGN_TOP).lef,$(LOGS)/abstract_check.log)
 	@test "$$(cat $(LOGS)/abstract_check.log.status)" = 0 && grep -q "^abstract: PASS $(DESIGN_TOP).lef" $(LOGS)/abstract_check.log
 
 # the check must refuse an abstract that blocks TopMetal2 in place of TopMetal1 and has pix_valid on the east edge
-abstract-check-fails: $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/final.def scripts/check_abstract.tcl
+abstract-check-fails: $(VIEWS)/$(DESIGN_TOP).lef $(ABSTRACT_DEF) scripts/check_abstract.tcl
 	@mkdir -p $(CHECKS)
 	@sed -e 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' \
 	  -e '/^  PIN pix_valid$$/,/^  END pix_valid$$/ s/^\( *RECT  \)0 \([0-9.]*\) 0.72 /\12822.16 \2 2822.88 /' \
