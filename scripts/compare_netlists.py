@@ -931,7 +931,12 @@ def main():
         if pure_scan(net) or source[0] in removed_set:
             continue
         by_shape[number].append(net)
+    # An input port is read through its input buffer, which the layout gives every port, wherever a buffered copy
+    # is there: new logic on the port's own net would stand between the pin and that buffer.
     for number in by_shape:
+        buffered = [net for net in by_shape[number] if layout.driver[net][0] != "<port>"]
+        if buffered:
+            by_shape[number] = buffered
         by_shape[number].sort(key=lambda net: (depth(net), net))
 
     # new cells and nets, from the new netlist's cones
