@@ -26,7 +26,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; pr
 eco-sources: $(ECO_SRC)/design.json
 eco-synth: $(BUILD_ECO)/synth.v
 eco-compare: $(BUILD_ECO)/eco.edit
-eco: $(BUILD_ECO)/final.odb $(ECO_REPORTS)/eco.txt
+eco: $(BUILD_ECO)/final.odb $(ECO_REPORTS)/eco.txt $(ECO_REPORTS)/final.png
 eco-gds: $(BUILD_ECO)/final.gds
 
 # patched copy of the sources
@@ -115,6 +115,12 @@ $(eval $(call eco_stage,4_repair,$(BUILD_ECO)/eco_3_clock.odb,,$(BUILD_ECO)/eco_
 $(eval $(call eco_stage,5_route,$(BUILD_ECO)/eco_4_repair.odb,,$(BUILD_ECO)/eco_5_route.odb))
 $(eval $(call eco_stage,6_routed_repair,$(BUILD_ECO)/eco_5_route.odb,,$(BUILD_ECO)/eco_6_routed_repair.odb))
 $(eval $(call eco_stage,7_finish,$(BUILD_ECO)/eco_6_routed_repair.odb,,$(BUILD_ECO)/final.odb))
+
+# a picture of the ECO layout
+$(ECO_REPORTS)/final.png: $(BUILD_ECO)/final.odb flow/picture.tcl
+	@PICTURE_DEF=$(BUILD_ECO)/final.def PICTURE_NAME=final BUILD_DIR=$(BUILD_ECO) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/final_picture.log; exit 1; }
 
 # the stage reports joined in order
 $(ECO_REPORTS)/eco.txt: $(BUILD_ECO)/final.odb

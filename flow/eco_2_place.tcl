@@ -98,7 +98,9 @@ foreach entry [dict get $edits tie] {
   reconnect $iterm [lindex $chosen 1]
 }
 
-# scan enable of the new flops from the nearest scan_en net with room
+# Scan enable of the new flops: groups of at most 16 flops within 80 um get a buffer of their own at their middle,
+# fed from the nearest scan_en net of the release. In R19 the new flops on the release's nets put 56 scan enable
+# pins at slews of up to 3.0 ns, against the library's 2.5 ns, and the release's drivers are not repaired.
 set enable_nets [dict create]
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && ![is_new $inst]} {
@@ -109,18 +111,51 @@ foreach inst [$block getInsts] {
   }
 }
 set enable_nets [dict keys $enable_nets]
-foreach inst $new_flops {
-  set point [center $inst]
-  set best ""
-  foreach net $enable_nets {
-    set source [driver_point $net]
-    set cost [expr {[distance $point $source] + ([input_count $net] >= $max_fanout ? 1e9 : 0)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
+
+proc enable_groups {items} {
+  global dbu
+  set xs [lmap item $items { lindex $item 1 0 }]
+  set ys [lmap item $items { lindex $item 1 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || ([llength $items] <= 16 && $width + $height <= 80 * $dbu)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [list 1 [expr {$width >= $height ? 0 : 1}]] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [enable_groups [lrange $sorted 0 $half-1]] [enable_groups [lrange $sorted $half end]]
+}
+
+set enable_buffers 0
+if {[llength $new_flops]} {
+  foreach group [enable_groups [lmap inst $new_flops { list $inst [center $inst] }]] {
+    set xs [lmap item $group { lindex $item 1 0 }]
+    set ys [lmap item $group { lindex $item 1 1 }]
+    set point [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set best ""
+    foreach net $enable_nets {
+      set cost [distance $point [driver_point $net]]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    set name eco_scan_enable_$enable_buffers
+    incr enable_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm X] connect $net
+    lassign $point x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    foreach item $group {
+      [[lindex $item 0] findITerm SCE] connect $net
     }
   }
-  [$inst findITerm SCE] connect [lindex $best 1]
 }
+note "scan enable buffers for the new flops: $enable_buffers"
 note [format "new cells placed: %d, %d of them flops, %d new tie cells" [llength $new_cells] [llength $new_flops] \
   $new_ties]
 step_done "connect"

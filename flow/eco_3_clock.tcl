@@ -94,19 +94,24 @@ proc add_buffer {master_name feed point} {
   return $net
 }
 
-# groups of at most max_fanout points, split in halves across the longer side
-proc clusters {items} {
-  global max_fanout
-  if {[llength $items] <= $max_fanout} {
-    return [list $items]
-  }
+# Groups of at most max_fanout points within max_span of each other, split in halves across the longer side. The
+# span bound keeps a leaf off far registers: in R19 a leaf over registers of a piece place spread across the die
+# left clock slews of 394 ps at the typical corner, against a limit of 150 ps.
+# Only the leaves of a tree get the bound (span in um, 0 for none).
+set max_span 80.0
+proc clusters {items {span 0}} {
+  global max_fanout dbu
   set xs [lmap item $items { lindex $item 1 0 }]
   set ys [lmap item $items { lindex $item 1 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $max_fanout && ($span == 0 || $width + $height <= $span * $dbu))} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index [list 1 $axis] $items]
   set half [expr {[llength $sorted] / 2}]
-  concat [clusters [lrange $sorted 0 $half-1]] [clusters [lrange $sorted $half end]]
+  concat [clusters [lrange $sorted 0 $half-1] $span] [clusters [lrange $sorted $half end] $span]
 }
 
 proc mean_point {items} {
@@ -117,13 +122,13 @@ proc mean_point {items} {
 
 # a tree from a net down to clock pins: leaves of sg13g2_buf_4, levels of sg13g2_buf_8 above them
 proc build_tree {root pins} {
-  global max_fanout
+  global max_fanout max_span
   set items [lmap iterm $pins { list $iterm [center [$iterm getInst]] }]
   set level 0
   while {[llength $items] > $max_fanout} {
     set cell [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     set next {}
-    foreach group [clusters $items] {
+    foreach group [clusters $items [expr {$level ? 0 : $max_span}]] {
       set point [mean_point $group]
       set net [add_buffer $cell $root $point]
       foreach item $group {

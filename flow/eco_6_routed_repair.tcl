@@ -6,6 +6,8 @@ set edits [read_edit]
 time_all_scenes
 set cone [cone_pins $edits]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_6_start.spef
+read_spef $build/eco_6_start.spef
 step_done "read and extract"
 
 report_cone "routed" $cone
@@ -23,8 +25,12 @@ foreach inst [$block getInsts] {
     lappend clock_cells $inst
   }
 }
+# The sign-off times the slow corner with 1.12 times the extracted capacitance, which the router's extraction leaves
+# out: on the long new wires of R19 that made the worst setup path 0.39 ns later in the sign-off than here
+# (forward_hit to write_main[130]: +0.381 ns here, -0.008 ns there). The repair aims that much above zero.
+set routed_setup_margin 0.4
 set before [cell_names]
-routed_repair 0 $hold_margin $platform/rcx_patterns.rules
+routed_repair $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
