@@ -38,15 +38,35 @@ the build applies to a copy of the frozen sources in
 sign-off configuration, `signoff/dace_spf_eco.toml`, pass (run R17, commit
 155d444): no link stall in the beyond-bounds windows, the longest bounded
 flush 1,044 core cycles, both goals of the configuration met on the RTL,
-mutants 26 of 30. CI runs these groups on every landing. The ECO stage on the
-routed 1.0 database (`make eco`) runs end to end, but its first run on the
-change (R18, commit f15ea72) replaced 13,430 cells for 4,834 changed cones,
-missed setup by 4.451 ns and hold by 0.504 ns after routing, and hung the
-FIFO's new clock gates outside the pix_clk window; both misses stand in
-`signoff/pending` under the release 1.1 configuration, with the next steps in
-R18's record. The layout of 1.1 and the whole sign-off of both
-configurations are the open work; until they pass, 1.0 stays the signed-off
-release.
+mutants 26 of 30. CI runs these groups on every landing. The ECO on the
+routed 1.0 database (`make eco`) runs in seven stages, each saving a database: the edit from the
+comparison of the two syntheses, a global placement of the new cells alone
+with every 1.0 cell fixed, the clock stage (new registers on tree leaves, new
+clock gates on branches tuned into the window), repairs on the placement and
+the global routes, detailed routing, the router's repair on extracted
+parasitics, and the finish with the outputs. Its latest run, R20 (commit
+9ac0875), replaces 19,356 cells of 1.0 for 5,007 changed cones and adds
+32,258 (repair buffers included), moves and resizes no 1.0 cell, and meets
+timing in the sign-off's own timer: setup +0.083 ns at the slow corner, hold
++0.064 ns at the fast corner, the clock windows and skews, and every
+electrical limit; its routed netlist is proved equivalent to the patched
+copy's synthesis by the sign-off's equivalence check and to the patched RTL
+by `make eco-equivalence`. The whole
+sign-off of the release 1.1 configuration on that layout passed every group
+that judges the layout, DRC and LVS among them, and both goals on the
+patched bench (no link stall beyond the measured bounds, longest bounded
+flush 990 core cycles); it failed only its record group, since
+`runs/signoff.csv` has no row for release 1.1 yet, and the 17 own checks on
+the ECO layout passed (R20's [record](runs/r20_eco_timing_met.rst)). The
+changed logic meets timing only after the repairs: before any timing repair
+(after buffering alone, in an analysis session on the clock stage's
+database) its worst slack is -2.805 ns at the slow corner, on the
+resolver's step-to-count paths, against the aim of about 5% of the period. The
+release run of 1.1 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout, both configurations and both lists of own checks) has not run;
+until it passes, 1.0 stays the signed-off release. The earlier ECO runs are
+R18 (missed setup by 4.451 ns) and R19 (fixed in R20), with their records in
+[runs/](runs/runs.rst).
 
 ![routed dace_spf](doc/images/dace_spf.png)
 
@@ -215,12 +235,39 @@ with a pass and fail count.
 | `make views` | hand-off views: GDS, LEF, timing models of func and shift at both corners, netlist, SPEF, plain SDC of both modes, the scan chains in shift order |
 | `make handoff-sdc-check`, `make abstract-check`, `make models-check` | the hand-off views read in fresh sessions of the open tools, each with its failing case (`-fails`) |
 | `make congestion-map` | the global router's congestion map of the clock-tree layout |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on 12 cores and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to the GDS and views of both releases, then the whole sign-off runs of both configurations side by side (`make signoff-runs`), the own checks on the 1.0 layout and those on the ECO layout; `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv` |
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
 | `make beyond-bounds-run` | the patterns beyond the measured bounds on the RTL, a listed miss: it prints each scene's stall cycles and flush length and fails while they miss, and names any other failure as unexpected |
 | `make eco-sources`, `make eco-function-checks` | release 1.1: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
-| `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.1: synthesis of the patched copy, the comparison with 1.0's synthesis, the ECO on the routed 1.0 database, its GDS and views, and the equivalence of its netlist with the patched RTL (in work, see above) |
+| `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.1: synthesis of the patched copy with 1.0's operator choices, the comparison with 1.0's synthesis, the ECO's seven stages on the routed 1.0 database (databases `build/dace_spf_eco/eco_*.odb`, reports `eco_*.txt` joined in `reports/eco.txt`, the layout picture), its GDS and views, and the equivalence of its netlist with the patched RTL |
+| `make eco-own-checks` | release 1.1: the own checks that concern a layout (scan shift, four-state simulation, clock and hold reports, utilization, well rules, hand-off view checks, each with its failing case) on the ECO layout |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
+
+`make signoff` runs `signoff/dace_spf.toml` and `signoff/dace_spf_eco.toml`
+at the same time, on 7 cores each (SIGNOFF_CORES and ECO_SIGNOFF_CORES), so
+that the two together leave a core of the 15 free and their DRC runs, about
+14 GB each, fit the 47 GB of memory. Each run writes its reports to its own
+folder, `build/signoff/dace_spf` and `build/signoff/dace_spf_eco`, and its
+console output to the log of the same name beside it. SIGNOFF_FLAGS goes to
+both runs, so it must not hold `--out` or a `-D` entry meant for one of them.
+The rows of `runs/signoff.csv` are keyed by the configuration's name, which is
+the name of its file, and a run with `--record` replaces only its own rows
+while it holds a lock on the file. The two runs therefore keep each other's
+figures. Release 1.1 has no rows yet, so its record check fails until a run
+with `--record`. Once both layouts and their views are built, the target
+runs both sign-off runs and both lists of own checks, and fails when any of
+them fails.
+
+The ECO's own checks run through the release recipes in a second make call
+with BUILD set to `build/dace_spf_eco`, with the ECO's routed outputs taken as
+they are. Three of them read the 1.0 build, because the ECO keeps the 1.0
+floorplan and has no placement of its own. Utilization judges the starting
+figure on the 1.0 database with the scan flops in (`2_scan.odb`) and reports
+the final figure of the ECO layout. The failing cases of the clock and hold
+reports build their stock tree on the placed 1.0 layout. The abstract check
+holds the ECO's abstract to the pins and outline of the routed 1.0 block,
+because the chip top places release 1.1 where 1.0 stood. The saturation
+runs judge the RTL, not a layout, and run on the 1.0 sources only.
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
 machine), Verilator, OpenROAD and OpenSTA, KLayout, Yosys (the x-default proof), Python 3 with pycosat from PyPI (the ECO's comparison), GNU make and patch, the IHP SG13G2 PDK
