@@ -192,6 +192,26 @@ patched RTL (65 of 44,268 points on 20,000 random cycles, as the note says).
 The four mutant survivors are 1.0's (runs/mutant_survivors.rst), now in the
 patched copy's files.
 
+Weakness of the comparison found after the run
+-----------------------------------------------
+
+Of the 5,007 endpoints that the comparison counts as changed, 3,945 are
+there because its satisfiability search over whole cones answered
+"different" where random simulation agreed. A probe outside the flow encoded
+five of them (u_extractor.run_count[1], u_pool.free_map[102],
+u_flush.emit_map[43], u_loader.g_slot[19].label_q[8],
+u_accumulator.write_main[154], each at D) cell by cell from 1.0's and the
+patched copy's synthesis, down to registers and ports, and found all five
+equal. The search writes each class of proved-equal nets once, from the
+first net it meets; where that net is a buffer's output, or an inverter's
+whose input is an inverter, it shares its number with the net behind it, so
+its clauses tie the class's variable to itself and leave the class free.
+The edit stays correct (every endpoint counted as changed gets the new
+function, as both equivalence checks show), but it is larger than the change
+needs. A search that writes such nets through to the net behind them was
+tried after R20 and ran an hour without ending, so it is not in the
+flow; it is the first step of the next attempt at the edit's size.
+
 This is no release run: it ran from a build folder of this session rather
 than a clean checkout, without ``--record``, and not beside 1.0's sign-off.
 The release run of 1.1 is ``make signoff SIGNOFF_FLAGS=--record`` from a

@@ -61,7 +61,10 @@ the ECO layout passed (R20's [record](runs/r20_eco_timing_met.rst)). The
 changed logic meets timing only after the repairs: before any timing repair
 (after buffering alone, in an analysis session on the clock stage's
 database) its worst slack is -2.805 ns at the slow corner, on the
-resolver's step-to-count paths, against the aim of about 5% of the period. The
+resolver's step-to-count paths, against the aim of about 5% of the period. The edit
+is also larger than the change needs: 3,945 of its 5,007 changed endpoints
+come from a weakness of the comparison's satisfiability search, which a
+probe found to call equal cones different (R20's record). The
 release run of 1.1 (`make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout, both configurations and both lists of own checks) has not run;
 until it passes, 1.0 stays the signed-off release. The earlier ECO runs are
