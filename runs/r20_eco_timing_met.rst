@@ -192,6 +192,19 @@ patched RTL (65 of 44,268 points on 20,000 random cycles, as the note says).
 The four mutant survivors are 1.0's (runs/mutant_survivors.rst), now in the
 patched copy's files.
 
+Clean checkout and the 1.0 checks
+---------------------------------
+
+``make eco-gds eco-views`` from a clean clone of commit e2bc459, in a build
+folder of its own, built 1.0 and the ECO in 13 minutes 34 seconds; its
+synthesis of the patched copy, ECO DEF, netlist and SPEF are byte for byte
+this run's, and its 1.0 synthesis, DEF and netlist byte for byte the 1.0
+build's. The two edits differ only in the header line that names the build
+folder. Its GDS differs from this run's as a file; no layout comparison of
+the two GDS files was run. ``make own-checks`` on the 1.0 build at the same
+commit, with the scan test of two rounds, ended ``checks: 21 passed, 0
+failed``.
+
 Weakness of the comparison found after the run
 -----------------------------------------------
 
