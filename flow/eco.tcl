@@ -367,6 +367,19 @@ proc keep_release {} {
   return $kept
 }
 
+# keep_release and the new clock cells with it, which the repairs leave to the clock stage
+proc keep_release_and_clocks {} {
+  global block
+  set kept [keep_release]
+  foreach inst [$block getInsts] {
+    if {[is_new $inst] && [regexp {^clk(buf|dly)_eco_|_gate\.u_cell$} [$inst getName]]} {
+      lappend kept [list $inst [$inst isDoNotTouch] [$inst getPlacementStatus]]
+      $inst setDoNotTouch 1
+    }
+  }
+  return $kept
+}
+
 proc release_kept {kept} {
   foreach entry $kept {
     lassign $entry inst flag status
@@ -450,4 +463,33 @@ proc routing_adjustments {} {
   set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4 0.0
   set_global_routing_layer_adjustment Metal5 0.05
+}
+
+# the functional clock port behind a clock pin, through buffers, clock gates and the clock multiplexers
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm NULL
+    foreach pin {CLK A0 A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set iterm [$inst findITerm $pin]
+        break
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
 }

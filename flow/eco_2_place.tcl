@@ -164,34 +164,6 @@ step_done "connect"
 # ends a chain and the new flop must not
 # The domain of a flop is the functional clock port that its clock source in the edit comes from, since the new
 # flops are not on their trees yet.
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm NULL
-    foreach pin {CLK A0 A} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        set iterm [$inst findITerm $pin]
-        break
-      }
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc source_port {source_name source_pin} {
   global block
   if {$source_name eq "PORT"} {

@@ -153,35 +153,6 @@ proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# the functional clock port behind a source of the edit
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm NULL
-    foreach pin {CLK A0 A} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        set iterm [$inst findITerm $pin]
-        break
-      }
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc clock_of {source_name source_pin} {
   if {$source_name eq "PORT"} {
     return $source_pin

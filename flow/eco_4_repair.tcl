@@ -19,21 +19,11 @@ step_done "timing after placement"
 # Repairs on the new logic, with the margins of the release's place and clock tree stages. The cells of the release
 # stay as they are, and so do the new clock cells.
 proc repair {} {
-  global hold_margin block
-  set kept [keep_release]
-  set clock_cells {}
-  foreach inst [$block getInsts] {
-    if {[is_new $inst] && ![$inst isDoNotTouch] && [regexp {^clk(buf|dly)_eco_|_gate\.u_cell$} [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend clock_cells $inst
-    }
-  }
+  global hold_margin
+  set kept [keep_release_and_clocks]
   repair_design
   repair_timing -setup -setup_margin 0 {*}$::env(ROUTER_ECO_REPAIR_OPTIONS)
   repair_timing -hold -hold_margin $hold_margin {*}$::env(ROUTER_ECO_REPAIR_OPTIONS)
-  foreach inst $clock_cells {
-    $inst setDoNotTouch 0
-  }
   release_kept $kept
   legalize
   global_connect

@@ -17,23 +17,13 @@ report_scenes "routed" $stage_report
 # routes what it changed and extracts again, and a round that loses is taken back. The cells of the release and the
 # new clock cells stay as they are.
 source $::env(ROUTER_ECO_ROUTED_REPAIR)
-set kept [keep_release]
-set clock_cells {}
-foreach inst [$block getInsts] {
-  if {[is_new $inst] && ![$inst isDoNotTouch] && [regexp {^clk(buf|dly)_eco_|_gate\.u_cell$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend clock_cells $inst
-  }
-}
+set kept [keep_release_and_clocks]
 # The sign-off times the slow corner with 1.12 times the extracted capacitance, which the router's extraction leaves
 # out: on the long new wires of R19 that made the worst setup path 0.39 ns later in the sign-off than here
 # (forward_hit to write_main[130]: +0.381 ns here, -0.008 ns there). The repair aims that much above zero.
 set routed_setup_margin 0.4
 set before [cell_names]
 routed_repair $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
 release_kept $kept
 lassign [added_cells $before] count area
 note [format "routed repair added %d cells, %.0f um2; cells of the release moved %d, resized %d" $count $area \
