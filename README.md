@@ -202,6 +202,13 @@ carries them:
   windows, as the specification expects of these cells; no tree of these
   cells fits both corners' absolute windows, so the release carries the
   figures, with the ratio rule met within 2.0%.
+- eco_cone_structure and eco_edit_size, the rows of release 1.1 in
+  `signoff/pending` (R20, commit 9ac0875): after repair_design alone the
+  changed logic's worst slack is -2.805 ns at the slow corner, 32% of the
+  period against about 5%, on the resolver's step decode; and the edit
+  removes 19,356 cells of 1.0 and adds 32,258, most of it for endpoints that
+  the comparison's search wrongly counts as changed. Both stand until the
+  next attempt at the ECO; the layout meets the sign-off either way.
 - The block is 48,218 cells against the first estimate of about 31,000,
   with 11,787 registers against about 6,400 (R14). The first synthesis gave
   49,697 cells at RUNS_PER_ROW = 24, the lowest accepted value, and the core
