@@ -31,6 +31,7 @@ column.
    `R18 <r18_first_eco.rst>`_                  f15ea72  ECO, routed           -4.451    n/a       -0.222     n/a       n/a    n/a
    `R19 <r19_staged_eco.rst>`_                 34c025f  ECO, sign-off cut     +0.381    0.000     +0.042     n/a       0      n/a
    `R20 <r20_eco_timing_met.rst>`_             9ac0875  ECO, record missing   +0.469    0.000     +0.035     n/a       0      2,812,301
+   `R21 <r21_release_1_1.rst>`_                c3e887d  SIGNOFF PASS, 1.1     +0.469    0.000     +0.035     n/a       0      2,812,301
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's, R10's, R15's and R16's (the input FIFO of 32 beats) are areas at

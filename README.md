@@ -27,7 +27,24 @@ Release 1.0 is frozen. Its RTL, testbench and bench cases are locked, and its
 flow scripts and constraints stay as they are, so `make` rebuilds the 1.0
 database byte for byte as R14 built it.
 
-**Release 1.1 is in work and not signed off.** It is a functional ECO on the
+**Release 1.1 is commit c3e887d, signed off.** Its release run, R21, ran
+`make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
+that commit: both configurations ended **SIGNOFF PASS** (1.0: 28 passed,
+1.1: 29 passed), and the 21 own checks on the 1.0 layout and the 17 on the
+ECO layout passed ([record](runs/r21_release_1_1.rst)). That run's lock group
+was not applicable, since the clean checkout lay without the locked limits
+beside it; `signoff run --only lock` on a clean checkout of the same commit
+beside them passed for both configurations. Release 1.1 figures from R21:
+setup +0.083 ns (func, slow) and hold +0.064 ns (func, fast) in the
+sign-off; no link stall in the beyond-bounds scenes; longest bounded flush
+990 core cycles against 1,100; [frozen] 32,258 cells added, 19,356 removed,
+0 resized, 0 moved, 69,638 nets rerouted, with ports, pins, pin order and
+outline unchanged; hold buffers 1.38% of standard-cell area. `make` still
+builds 1.0 beside it in `build/dace_spf`, and the ECO in
+`build/dace_spf_eco`. The paragraph below, written before R21, still says
+the release run had not run; R21's record supersedes that sentence.
+
+How release 1.1 came about: it is a functional ECO on the
 1.0 layout for the first two open items, in two parts: a four-place piece
 queue with a frame end that passes the queued folds, and an input FIFO of 32
 beats (specification, section "Change for release 1.1"). Both parts were
