@@ -41,8 +41,7 @@ sign-off; no link stall in the beyond-bounds scenes; longest bounded flush
 0 resized, 0 moved, 69,638 nets rerouted, with ports, pins, pin order and
 outline unchanged; hold buffers 1.38% of standard-cell area. `make` still
 builds 1.0 beside it in `build/dace_spf`, and the ECO in
-`build/dace_spf_eco`. The paragraph below, written before R21, still says
-the release run had not run; R21's record supersedes that sentence.
+`build/dace_spf_eco`.
 
 How release 1.1 came about: it is a functional ECO on the
 1.0 layout for the first two open items, in two parts: a four-place piece
@@ -82,9 +81,7 @@ resolver's step-to-count paths, against the aim of about 5% of the period. The e
 is also larger than the change needs: 3,945 of its 5,007 changed endpoints
 come from a weakness of the comparison's satisfiability search, which a
 probe found to call equal cones different (R20's record). The
-release run of 1.1 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout, both configurations and both lists of own checks) has not run;
-until it passes, 1.0 stays the signed-off release. The earlier ECO runs are
+release run of 1.1 is R21, above. The earlier ECO runs are
 R18 (missed setup by 4.451 ns) and R19 (fixed in R20), with their records in
 [runs/](runs/runs.rst).
 
