@@ -11,88 +11,114 @@ tx_clk at 125 MHz (mutually asynchronous), and scan_clk for scan shift. The chip
 top places it four times, with the pixel receiver on the west and the spot
 packer on the east.
 
-**Release 1.0** is commit c51632c. Its release run, R14, ran
+## Releases
+
+**Release 1.1 is the current release: commit c3e887d, signed off.** It is a
+functional ECO on the routed layout of release 1.0 that removes the link
+stalls of union bursts beyond the 1.0 bounds and brings the last-row flushes
+within the flush bound, with the pins and outline of 1.0, so the chip top
+places it where 1.0 stood. Its release run, R21, ran
 `make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
-that commit and ended **SIGNOFF PASS** with every own check passing; `make
-views` in the same build then found every view up to date. The figures below
-are R14's ([record](runs/r14_release.rst)). The release carries the three open
-items of `signoff/pending`, each with its figure and its reason under "What
-is closed and what is open": union bursts beyond the measured bounds, last-row
-flushes beyond the flush bound, and the fast-corner insertion delays. Commits
-after c51632c add the beyond-bounds case (a listed miss that reproduces the
-first two items' figures), records and documents, and change no input of the
-layout.
+that commit: both sign-off configurations ended **SIGNOFF PASS** (1.0: 28
+passed, 1.1: 29 passed), and the 21 own checks on the 1.0 layout and the 17
+on the ECO layout passed ([record](runs/r21_release_1_1.rst)). That run's
+lock group was not applicable, since the clean checkout lay without the
+locked limits beside it; `signoff run --only lock` on a clean checkout of the
+same commit beside them passed for both configurations. The 1.1 figures
+below are R21's, and the 1.1 views are described in the integration notes.
 
-Release 1.0 is frozen. Its RTL, testbench and bench cases are locked, and its
-flow scripts and constraints stay as they are, so `make` rebuilds the 1.0
-database byte for byte as R14 built it.
+**Release 1.0 is commit c51632c**, signed off by its release run R14
+([record](runs/r14_release.rst)). It stays frozen and is built beside 1.1:
+its RTL, testbench and bench cases are locked, and its flow scripts and
+constraints stay as they are, so `make` rebuilds the 1.0 database byte for
+byte as R14 built it, in `build/dace_spf`, and then the ECO on it, in
+`build/dace_spf_eco`. R21 built both in one command, and its 1.0 figures
+equal R14's. Commits after c51632c that are not part of the ECO add the
+beyond-bounds case (a listed miss that reproduces 1.0's two functional
+misses), records and documents, and change no input of the 1.0 layout.
 
-**Release 1.1 is commit c3e887d, signed off.** Its release run, R21, ran
-`make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
-that commit: both configurations ended **SIGNOFF PASS** (1.0: 28 passed,
-1.1: 29 passed), and the 21 own checks on the 1.0 layout and the 17 on the
-ECO layout passed ([record](runs/r21_release_1_1.rst)). That run's lock group
-was not applicable, since the clean checkout lay without the locked limits
-beside it; `signoff run --only lock` on a clean checkout of the same commit
-beside them passed for both configurations. Release 1.1 figures from R21:
-setup +0.083 ns (func, slow) and hold +0.064 ns (func, fast) in the
-sign-off; no link stall in the beyond-bounds scenes; longest bounded flush
-990 core cycles against 1,100; [frozen] 32,258 cells added, 19,356 removed,
-0 resized, 0 moved, 69,638 nets rerouted, with ports, pins, pin order and
-outline unchanged; hold buffers 1.38% of standard-cell area. `make` still
-builds 1.0 beside it in `build/dace_spf`, and the ECO in
-`build/dace_spf_eco`.
-
-How release 1.1 came about: it is a functional ECO on the
-1.0 layout for the first two open items, in two parts: a four-place piece
+How release 1.1 came about. The change has two parts: a four-place piece
 queue with a frame end that passes the queued folds, and an input FIFO of 32
 beats (specification, section "Change for release 1.1"). Both parts were
 specified and reviewed before their RTL (design review, findings CR-1 to
 CR-10), and their RTL and testbench changes are the patches in `eco/`, which
 the build applies to a copy of the frozen sources in
 `build/dace_spf_eco/src`. On that copy the function groups of the release 1.1
-sign-off configuration, `signoff/dace_spf_eco.toml`, pass (run R17, commit
-155d444): no link stall in the beyond-bounds windows, the longest bounded
-flush 1,044 core cycles, both goals of the configuration met on the RTL,
-mutants 26 of 30. CI runs these groups on every landing. The ECO on the
-routed 1.0 database (`make eco`) runs in seven stages, each saving a database: the edit from the
-comparison of the two syntheses, a global placement of the new cells alone
-with every 1.0 cell fixed, the clock stage (new registers on tree leaves, new
-clock gates on branches tuned into the window), repairs on the placement and
-the global routes, detailed routing, the router's repair on extracted
-parasitics, and the finish with the outputs. Its latest run, R20 (commit
-9ac0875), replaces 19,356 cells of 1.0 for 5,007 changed cones and adds
-32,258 (repair buffers included), moves and resizes no 1.0 cell, and meets
-timing in the sign-off's own timer: setup +0.083 ns at the slow corner, hold
-+0.064 ns at the fast corner, the clock windows and skews, and every
-electrical limit; its routed netlist is proved equivalent to the patched
-copy's synthesis by the sign-off's equivalence check and to the patched RTL
-by `make eco-equivalence`. The whole
-sign-off of the release 1.1 configuration on that layout passed every group
-that judges the layout, DRC and LVS among them, and both goals on the
-patched bench (no link stall beyond the measured bounds, longest bounded
-flush 990 core cycles); it failed only its record group, since
-`runs/signoff.csv` has no row for release 1.1 yet, and the 17 own checks on
-the ECO layout passed (R20's [record](runs/r20_eco_timing_met.rst)). The
-changed logic meets timing only after the repairs: before any timing repair
-(after buffering alone, in an analysis session on the clock stage's
-database) its worst slack is -2.805 ns at the slow corner, on the
-resolver's step-to-count paths, against the aim of about 5% of the period. The edit
-is also larger than the change needs: 3,945 of its 5,007 changed endpoints
-come from a weakness of the comparison's satisfiability search, which a
-probe found to call equal cones different (R20's record). The
-release run of 1.1 is R21, above. The earlier ECO runs are
-R18 (missed setup by 4.451 ns) and R19 (fixed in R20), with their records in
-[runs/](runs/runs.rst).
+sign-off configuration, `signoff/dace_spf_eco.toml`, pass (first in run R17,
+commit 155d444; mutants 26 of 30), and CI runs them on every landing. The ECO
+on the routed 1.0 database (`make eco`) runs in seven stages, each saving a
+database: the edit from the comparison of the two syntheses, a global
+placement of the new cells alone with every 1.0 cell fixed, the clock stage
+(new registers on tree leaves, new clock gates on branches tuned into the
+window), repairs on the placement and the global routes, detailed routing,
+the router's repair on extracted parasitics, and the finish with the
+outputs. Its routed netlist is proved equivalent to the patched copy's
+synthesis by the sign-off's equivalence check and to the patched RTL by
+`make eco-equivalence`. The earlier ECO runs are R18 (missed setup by
+4.451 ns), R19 and R20, whose layout R21 rebuilt unchanged from the release
+commit ([runs/](runs/runs.rst)).
 
-![routed dace_spf](doc/images/dace_spf.png)
+Two weaknesses of the ECO stay open (`signoff/pending`, under "What is
+closed and what is open"): the changed logic meets timing only after the
+repairs (-2.805 ns after buffering alone at the slow corner, against the aim
+of about 5% of the period, R20), and the edit is larger than the change
+needs (19,356 cells of 1.0 replaced, mostly for endpoints that a weakness of
+the comparison's satisfiability search counts as changed).
 
-The routed block (runs R12 to R14, the same layout): run-list banks on the
-north and south edges, the parent-table copies and two moment macros in the
-centre, each pair 2.52 um apart, the pixel port on the west and the spot port
-on the east.
+![routed dace_spf, release 1.1](doc/images/dace_spf_eco.png)
 
-## Targets and results
+The routed block of release 1.1 (run R21), drawn by `make eco`: the 1.0
+layout with the ECO's cells in place. Run-list banks on the north and south
+edges, the parent-table copies and two moment macros in the centre, each
+pair 2.52 um apart, the pixel port on the west and the spot port on the
+east.
+
+## Release 1.1: targets and results
+
+The figures come from run R21 at commit c3e887d (above). Timing figures
+marked "flow" are the ECO's own after extraction; the sign-off's slack check,
+with its own extraction, passed in both modes at every corner. The goals of
+the 1.1 configuration are the figures that the patched bench prints in its
+beyond-bounds scenes.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.083 ns (sign-off, func, slow: u_accumulator.forward_hit to write_main[78]), +0.469 ns (flow) | R21 | met |
+| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.064 ns (sign-off, func, fast: pix_data[17] into the pixel FIFO), +0.035 ns (flow) | R21 | met |
+| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.557 to 2.812 ns; 1.925 to 2.100 ns; 1.931 to 1.936 ns | R21 (clock report) | met |
+| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.085 to 1.208, 0.809 to 0.883, 0.818 to 0.820 ns; ratio rule passed | R21 (clock report) | ratio met, absolute window open by design |
+| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255, 0.175, 0.005 ns at slow | R21 (clock report) | met |
+| hold buffers | under 8% of standard-cell area, by cause at each corner | 1.38% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R21 (hold report) | met |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0), and in the workload and dense runs | bench of the patched copy, R21 | met, goal met |
+| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes within the goal of 1,100 (figure recorded: 990; 1,044 for the 47-fold run in row 255 in R17); 916 in the workload run | bench of the patched copy, R21 | met, goal met |
+| frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 32,258 cells added, 19,356 removed, 0 resized, 0 moved, 69,638 nets rerouted | R21 ([frozen]) | met |
+| outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R21 (goals) | met |
+| utilization | 53% at the start | 53.0% at the 1.0 floorplan, 60.3% at the end of the ECO | R21 (utilization) | met |
+| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules with the macros' own layout find no marker | R21 | met |
+| power | no limit, reported | 38.663 mW at the typical corner with the workload's activity (1.0: 36.4 mW) | R21 | reported |
+| size | about 31,000 cells, ten SRAMs | 53,137 cells in the synthesis of the patched copy (sign-off's count), ten SRAMs | R21 | within the 62,000-cell limit, over the first estimate as 1.0 |
+
+Hold buffers of the ECO layout by cause and corner, from the hold report of
+R21 (shares of the standard-cell area, 1,434,519 um2). A buffer is needed at a
+corner when the worst hold path through it, in either mode, would miss there
+without its delay; the rest is margin that the repairs added. Only about 170
+of the 1,544 are needed at either corner, most of them at macro pins as in
+1.0 (164 at slow and 173 at fast in R14). The rise of the domain-boundary
+and scan share from 1.0's 140 buffers to 887 is margin alone; its cause in
+the ECO's repairs has not been traced.
+
+| cause | in the layout | needed at slow | needed at fast | margin alone |
+|---|---|---|---|---|
+| domain boundaries and scan | 887, 0.87% | 0 | 1, 0.00% | 886, 0.87% |
+| macro pins | 509, 0.44% | 162, 0.18% | 168, 0.19% | 334, 0.24% |
+| ordinary paths | 148, 0.08% | 0 | 3, 0.00% | 145, 0.07% |
+| total | 1,544, 1.38% | 162, 0.18% | 172, 0.19% | 1,365, 1.19% |
+
+![routed dace_spf, release 1.0](doc/images/dace_spf.png)
+
+The routed block of release 1.0 (runs R12 to R14, the same layout).
+
+## Release 1.0: targets and results
 
 The figures come from run R14, the release run: `make signoff
 SIGNOFF_FLAGS=--record` in one command from a clean checkout of commit
@@ -147,7 +173,29 @@ delay; the rest is margin that the repair added.
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with its reference model and
+The state at commit c3e887d, the 1.1 release commit, with the figures of
+runs R21 (1.1) and R14 (1.0); later commits change records and documents
+only.
+
+Release 1.1, closed: the change in the specification with its review
+(findings CR-1 to CR-10, each with its fix and test); the patches in `eco/`
+on a copy of the frozen sources, whose function groups pass (bench with the
+beyond-bounds scenes as runs of their own, coverage, mutants); the ECO as
+seven scripted stages on the routed 1.0 database, keeping every 1.0 cell,
+the macros, the power grid, the pins, the outline and the clock tree; its
+GDS and views with the pins and outline of 1.0; its own sign-off
+configuration with the [frozen] table and the two goals, both met (no link
+stall beyond the 1.0 bounds, every bounded flush within 1,100 cycles); the
+whole sign-off of both configurations and the own checks on both layouts in
+one command from a clean checkout (R21). The 1.0 rows union_burst_stalls
+and last_row_flush of `signoff/pending` are met by 1.1 for the scenes of the
+beyond-bounds case; the 47-fold run in row 255, outside the bounds that the
+specification derives for 1.1, still stalls the link (23 pix cycles in R16).
+
+Release 1.1, open: eco_fold_run_stall, eco_cone_structure and
+eco_edit_size (below), and insertion_fast_corner, carried from 1.0.
+
+Release 1.0, closed: the whole RTL at full size with its reference model and
 self-checking testbench (nine runs, all passing, coverage over 90%, mutants
 over their limits); constraints for both modes; the flow from synthesis to
 GDS on the designed floorplan, with tie cells shared within derived fanout
@@ -189,9 +237,9 @@ RTL freeze is declared at commit bc58e4e. Each RTL change since names its
 reason (the pending row union_burst_stalls, review finding FR-3, and the two
 reset-domain crossings of the specification) in its commit.
 
-Open, each with its figure. The first three are the rows of
-`signoff/pending`, which the sign-off's checks do not judge, and release 1.0
-carries them:
+Open, each with its figure. The first three are rows of
+`signoff/pending` that release 1.0 carries, the next three those of release
+1.1; the sign-off's checks do not judge them:
 
 - union_burst_stalls. Union bursts beyond the measured bounds still hold the
   link: a bar over 24 runs ending a frame stalls 76 pix cycles, three zones
@@ -216,7 +264,16 @@ carries them:
   windows, as the specification expects of these cells; no tree of these
   cells fits both corners' absolute windows, so the release carries the
   figures, with the ratio rule met within 2.0%.
-- eco_cone_structure and eco_edit_size, the rows of release 1.1 in
+- eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254
+  united with 24 of the previous frame's row 255), outside the link bounds
+  that the specification derives for 1.1, still stalls the link 23 pix
+  cycles with 24 runs in row 0 (R16; 1.0: 39), about 43 beside a 250-record
+  flush (review model), and before a series end its 250-record flush takes
+  about 1,116 cycles (review model). Its unions hold the resolver about 95
+  core cycles against the 58.9 that the 32-beat input FIFO absorbs; a
+  64-beat FIFO would take the stall away from a flush. The interface limits
+  the pix_ready promise to patterns within the bounds (finding CR-7).
+- eco_cone_structure and eco_edit_size, the other rows of release 1.1 in
   `signoff/pending` (R20, commit 9ac0875): after repair_design alone the
   changed logic's worst slack is -2.805 ns at the slow corner, 32% of the
   period against about 5%, on the resolver's step decode; and the edit
@@ -277,8 +334,7 @@ both runs, so it must not hold `--out` or a `-D` entry meant for one of them.
 The rows of `runs/signoff.csv` are keyed by the configuration's name, which is
 the name of its file, and a run with `--record` replaces only its own rows
 while it holds a lock on the file. The two runs therefore keep each other's
-figures. Release 1.1 has no rows yet, so its record check fails until a run
-with `--record`. Once both layouts and their views are built, the target
+figures. Once both layouts and their views are built, the target
 runs both sign-off runs and both lists of own checks, and fails when any of
 them fails.
 
