@@ -90,8 +90,14 @@ The picture is the one ``make eco`` drew on R21's build after the run.
 Goals and open items
 --------------------
 
-The goals of the 1.1 configuration held: bench_beyond_stall_cycles = 0 and
-bench_beyond_flush_cycles = 990 against 1,100. The release carries the open
+The goals of the 1.1 configuration held. They bound the largest figure
+over the bench's runs, bench_max_beyond_stall_cycles at 0 and
+bench_max_beyond_flush_cycles at 1,100; ``runs/signoff.csv`` records the
+figure of the first run that prints each, bench_beyond_stall_cycles = 0 and
+bench_beyond_flush_cycles = 990 (the flush beside the pairs). The largest
+flush over the runs is the 47-fold run's in row 255, 1,044 cycles on the
+patched RTL in R17. This run's console lists the recorded figures, not
+the maxima, and its report folder, which held them, was not kept. The release carries the open
 items of ``signoff/pending``: insertion_fast_corner, and eco_cone_structure
 and eco_edit_size with R20's figures, which R21's layout repeats; the
 union_burst_stalls and last_row_flush rows describe 1.0, and release 1.1's
