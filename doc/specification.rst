@@ -1562,8 +1562,9 @@ scenes within 1,100 cycles. The figures it recorded are 0 stall cycles and a
 flush of 990 cycles for the first scene that prints one (the pairs beside
 the flush), with 0 stall cycles in the workload and dense runs, 916 cycles
 for the workload run's longest flush and 66 in the overflow run. On the ECO
-layout the worst setup slack was +0.083 ns (func, slow corner, the 1.0
-accumulator's forwarding path, which the ECO kept) and the worst hold slack
+layout the worst setup slack was +0.083 ns (func, slow corner, the
+accumulator's forwarding path into the moment write register, which the
+ECO rebuilt in part) and the worst hold slack
 +0.064 ns (func, fast corner, the pixel port into the input FIFO). The
 synthesis of the patched copy has 53,137 cells, the sign-off's count
 without the macros.

@@ -52,13 +52,21 @@ Worst paths of the ECO layout, sign-off timer
    shift  typ_1p20V_25C    +25.427   +0.152   scan_in[5] to write_sum_frame[23] SCD; u_pixel_fifo.beat_data[56] to beat_data[50] SCD
    shift  fast_1p32V_m40C  +25.925   +0.076   scan_in[5] to write_sum_frame[23] SCD; u_pixel_fifo.beat_data[56] to beat_data[50] SCD
 
+Correction (R22): the shift rows' setup figures and paths above are the
+second path of each shift setup report. The worst is u_run_list.captured[54]
+to scan_out[5] at +24.458, +25.392 and +25.917 ns, the scan_out port's budget,
+as R22 read on the same layout (R22's record).
+
 What limits each: func setup at the slow corner is 1.0's accumulator
-forwarding path into the moment write register (the ECO left it as 1.0
-built it and the router's repair aims 0.4 ns above zero in the flow's
-timer, which reads the slow corner 0.386 ns earlier than the sign-off); func
+forwarding path into the moment write register (the router's repair aims
+0.4 ns above zero in the flow's timer, which reads the slow corner 0.386 ns
+earlier than the sign-off). This record first said that the ECO left that
+path as 1.0 built it; R22's reading of the same path found 30 of its 77
+cells, clock tree included, to be the ECO's edit cells and repair buffers,
+so the ECO rebuilt it in part. Func
 setup at the typical and fast corners is the spot port's input budget
 (spot_ready); func hold is the pixel port's input budget into the pixel
-FIFO's storage; shift setup is the scan-in port's budget of the 40 ns scan
+FIFO's storage; shift setup is the scan-out port's budget (see the correction above) of the 40 ns scan
 period; shift hold is the scan path between neighbouring flops and, at the
 slow corner, the run-list SRAM's data input.
 
@@ -101,5 +109,5 @@ the maxima, and its report folder, which held them, was not kept. The release ca
 items of ``signoff/pending``: insertion_fast_corner, and eco_cone_structure
 and eco_edit_size with R20's figures, which R21's layout repeats; the
 union_burst_stalls and last_row_flush rows describe 1.0, and release 1.1's
-bench meets both goals. Not run: a whole sign-off with the lock read (see
-above); a layout comparison of R21's GDS with R20's.
+bench meets both goals. Not run in R21: a whole sign-off with the lock read (R22 then ran one, at
+commit 2ad90aa, and passed); a layout comparison of R21's GDS with R20's.

@@ -32,6 +32,7 @@ column.
    `R19 <r19_staged_eco.rst>`_                 34c025f  ECO, sign-off cut     +0.381    0.000     +0.042     n/a       0      n/a
    `R20 <r20_eco_timing_met.rst>`_             9ac0875  ECO, record missing   +0.469    0.000     +0.035     n/a       0      2,812,301
    `R21 <r21_release_1_1.rst>`_                c3e887d  SIGNOFF PASS, 1.1     +0.469    0.000     +0.035     n/a       0      2,812,301
+   `R22 <r22_release_lock.rst>`_               2ad90aa  PASS 1.1, lock read   +0.469    0.000     +0.035     n/a       0      2,812,301
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's, R10's, R15's and R16's (the input FIFO of 32 beats) are areas at
@@ -43,7 +44,11 @@ corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off. ``runs/signoff.csv`` holds the figures that R14's sign-off run, the
 release run of release 1.0, wrote with ``--record``; R12's and R13's runs
 wrote the same figures. Before them the file held R07's figures, which R08
-wrote again unchanged.
+wrote again unchanged. The rows of ``dace_spf_eco`` are those that R21, the
+release run of release 1.1, wrote; R22 wrote them again unchanged, and
+the ``dace_spf`` rows too. R21's and R22's slack and DRC columns are the
+ECO's own figures (finish stage); both configurations' sign-off figures are in
+their records.
 
 Later commits add checks, records and a view, and change no input of the
 layout in a way that shows in it: ``make gds views`` from a clean checkout of
