@@ -23,9 +23,13 @@ that commit: both sign-off configurations ended **SIGNOFF PASS** (1.0: 28
 passed, 1.1: 29 passed), and the 21 own checks on the 1.0 layout and the 17
 on the ECO layout passed ([record](runs/r21_release_1_1.rst)). That run's
 lock group was not applicable, since the clean checkout lay without the
-locked limits beside it; `signoff run --only lock` on a clean checkout of the
-same commit beside them passed for both configurations. The 1.1 figures
-below are R21's, and the 1.1 views are described in the integration notes.
+locked limits beside it. Run R22 then ran the same command from a clean
+checkout of commit 2ad90aa (records and documents changed, the same inputs)
+beside the locked limits: both configurations ended **SIGNOFF PASS** with
+the lock group passing (1.0: 29 passed, 1.1: 30 passed), every own check
+passed, and it wrote R21's figures again
+([record](runs/r22_release_lock.rst)). The 1.1 figures below are R21's and
+R22's, and the 1.1 views are described in the integration notes.
 
 **Release 1.0 is commit c51632c**, signed off by its release run R14
 ([record](runs/r14_release.rst)). It stays frozen and is built beside 1.1:
@@ -75,7 +79,9 @@ east.
 
 ## Release 1.1: targets and results
 
-The figures come from run R21 at commit c3e887d (above). Timing figures
+The figures come from run R21 at commit c3e887d and its repeat R22 at
+commit 2ad90aa, which built the same layout and gave the same figures
+(above); where a figure is only in R22's reports, the row names R22. Timing figures
 marked "flow" are the ECO's own after extraction; the sign-off's slack check,
 with its own extraction, passed in both modes at every corner. The goals of
 the 1.1 configuration are the figures that the patched bench prints in its
@@ -87,25 +93,31 @@ beyond-bounds scenes.
 | hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.064 ns (sign-off, func, fast: pix_data[17] into the pixel FIFO), +0.035 ns (flow) | R21 | met |
 | insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.557 to 2.812 ns; 1.925 to 2.100 ns; 1.931 to 1.936 ns | R21 (clock report) | met |
 | insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.085 to 1.208, 0.809 to 0.883, 0.818 to 0.820 ns; ratio rule passed | R21 (clock report) | ratio met, absolute window open by design |
-| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255, 0.175, 0.005 ns at slow | R21 (clock report) | met |
+| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255 (0.552 with the macro pins), 0.175, 0.004 ns at slow | R22 (clock report) | met |
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 1.38% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R21 (hold report) | met |
 | link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0), and in the workload and dense runs | bench of the patched copy, R21 | met, goal met |
-| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes within the goal of 1,100 (figure recorded: 990; 1,044 for the 47-fold run in row 255 in R17); 916 in the workload run | bench of the patched copy, R21 | met, goal met |
+| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (the 47-fold run in row 255; goal at most 1,100; 990 recorded for the first scene, the pairs beside the flush); 916 in the workload run | bench of the patched copy, R22 (R21: goal met) | met, goal met |
 | frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 32,258 cells added, 19,356 removed, 0 resized, 0 moved, 69,638 nets rerouted | R21 ([frozen]) | met |
 | outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R21 (goals) | met |
 | utilization | 53% at the start | 53.0% at the 1.0 floorplan, 60.3% at the end of the ECO | R21 (utilization) | met |
-| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules with the macros' own layout find no marker | R21 | met |
-| power | no limit, reported | 38.663 mW at the typical corner with the workload's activity (1.0: 36.4 mW) | R21 | reported |
-| size | about 31,000 cells, ten SRAMs | 53,137 cells in the synthesis of the patched copy (sign-off's count), ten SRAMs | R21 | within the 62,000-cell limit, over the first estimate as 1.0 |
+| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules with the macros' own layout find no marker | R21, R22 | met |
+| static IR drop | 3% per rail | 0.107% on the worse rail (1.285 mV), fed over the block's TopMetal1 pins | R22 | met at block level |
+| power | no limit, reported | 38.663 mW, 12.975 mW of it in the clocks, at the typical corner with the workload's activity (1.0: 36.4 mW) | R21, R22 | reported |
+| size | about 31,000 cells, ten SRAMs | 53,137 cells in the synthesis of the patched copy (sign-off's count, 13,854 registers), ten SRAMs | R21, R22 | within the 62,000-cell limit, over the first estimate as 1.0 |
 
 Hold buffers of the ECO layout by cause and corner, from the hold report of
 R21 (shares of the standard-cell area, 1,434,519 um2). A buffer is needed at a
 corner when the worst hold path through it, in either mode, would miss there
 without its delay; the rest is margin that the repairs added. Only about 170
 of the 1,544 are needed at either corner, most of them at macro pins as in
-1.0 (164 at slow and 173 at fast in R14). The rise of the domain-boundary
-and scan share from 1.0's 140 buffers to 887 is margin alone; its cause in
-the ECO's repairs has not been traced.
+1.0 (164 at slow and 173 at fast in R14). The domain-boundary and scan
+share rose from 1.0's 140 buffers to 887, all but one margin: 777 of them
+sit before scan inputs, most in the accumulator, the flush and the input
+FIFO, whose flops the ECO stitched anew. Its repair stage read 467
+shift-mode hold misses at the fast corner with the core_clk tree's skew
+estimated at 0.239 ns, against 0.122 ns once routed (R22's record); that
+this estimate caused the buffers is an inference that no run has
+confirmed.
 
 | cause | in the layout | needed at slow | needed at fast | margin alone |
 |---|---|---|---|---|
@@ -174,8 +186,8 @@ delay; the rest is margin that the repair added.
 ## What is closed and what is open
 
 The state at commit c3e887d, the 1.1 release commit, with the figures of
-runs R21 (1.1) and R14 (1.0); later commits change records and documents
-only.
+runs R21 and R22 (1.1) and R14 (1.0); later commits change records and
+documents only.
 
 Release 1.1, closed: the change in the specification with its review
 (findings CR-1 to CR-10, each with its fix and test); the patches in `eco/`
@@ -187,7 +199,8 @@ GDS and views with the pins and outline of 1.0; its own sign-off
 configuration with the [frozen] table and the two goals, both met (no link
 stall beyond the 1.0 bounds, every bounded flush within 1,100 cycles); the
 whole sign-off of both configurations and the own checks on both layouts in
-one command from a clean checkout (R21). The 1.0 rows union_burst_stalls
+one command from a clean checkout (R21), and again with the lock read
+(R22). The 1.0 rows union_burst_stalls
 and last_row_flush of `signoff/pending` are met by 1.1 for the scenes of the
 beyond-bounds case; the 47-fold run in row 255, outside the bounds that the
 specification derives for 1.1, still stalls the link (23 pix cycles in R16).
