@@ -9,7 +9,12 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-This document goes with release 1.0 of the block (commit c51632c). Every figure in it comes from run R14, the release run: the whole
+This document goes with releases 1.0 and 1.1 of the block. Release 1.1
+(commit c3e887d) is a functional ECO on the routed 1.0 block with the same
+pins and outline, so the top places it where 1.0 stood; its views and what
+changes for the top are under `Release 1.1`_. The sections before that one
+give release 1.0 (commit c51632c), and every figure in them comes from run
+R14, 1.0's release run: the whole
 sign-off from a clean checkout of that commit, ending SIGNOFF PASS, with the
 project's own reports and checks on the same build. Its layout and views are
 byte for byte those of runs R12 and R13 (the GDS identical in KLayout's
@@ -271,3 +276,172 @@ plan for them.
   corner, and the fast-corner delays in the clock table lie below them; the
   top's trees, built from the same cells, scale with them (ratios within
   2.0%).
+
+Release 1.1
+===========
+
+Release 1.1 (commit c3e887d) changes the fold and frame-end logic and doubles
+the input FIFO to 32 beats (specification, section "Change for release
+1.1"), as a functional ECO on the routed 1.0 block. Its figures come from
+run R21, its release run, and run R22, the same command at commit 2ad90aa
+beside the locked limits, which built the same layout and gave the same
+figures; a figure found only in R22's reports names R22. The ports, their
+behaviour and their budgets are those of 1.0, except that the interface
+specification states the link bounds of 1.1.
+
+What stays as in 1.0
+--------------------
+
+The outline (2,788.32 x 1,742.58 um), every pin with its layer, rectangle
+and edge, the pin order, the supply pins on TopMetal1 and the free
+TopMetal2 are those of 1.0: the sign-off's frozen check found no change to
+ports, pins, pin order or outline (R21, R22), and ``make abstract-check``
+holds the 1.1 abstract to the routed 1.0 block's pins and outline (R22:
+159 pins). The allowed orientations, the power connection, the resets and
+the test sequence are as described above. The macros, the power grid, the
+clock trees' 1.0 buffers and every 1.0 cell that the ECO kept stand where
+they were; the ECO added 32,258 cells and removed 19,356 (R21).
+
+Views of release 1.1
+--------------------
+
+``make eco-views`` builds the views of release 1.1 from the ECO layout into
+``build/dace_spf_eco/views``, by the same recipes as 1.0's and with the same
+file names: dace_spf.gds, dace_spf.lef, the four timing models
+dace_spf_func_slow.lib, dace_spf_func_fast.lib, dace_spf_shift_slow.lib and
+dace_spf_shift_fast.lib, dace_spf.v, dace_spf.spef, dace_spf.func.sdc,
+dace_spf.shift.sdc and dace_spf.scan_chains.txt. The cell and the libraries
+keep 1.0's names, so the top keeps the views of the two releases in separate
+folders and reads one release's set. ``make`` builds 1.0 in
+``build/dace_spf`` first, since the ECO starts from its routed database.
+
+.. table:: Make targets of release 1.1
+
+   ========================  ===================================================================================
+   target                    what it makes
+   ========================  ===================================================================================
+   ``make eco``              the patched sources, their synthesis, the comparison with 1.0's synthesis and the
+                             ECO's seven stages on the routed 1.0 database (build/dace_spf_eco/final.odb and its
+                             DEF, netlist and SPEF, the stage reports, the layout picture)
+   ``make eco-gds``          the merged GDS of the ECO layout, build/dace_spf_eco/final.gds
+   ``make eco-views``        every view listed above, in build/dace_spf_eco/views
+   ``make eco-equivalence``  the proof that the routed ECO netlist equals the patched RTL
+   ``make eco-own-checks``   the hand-off checks of the views (plain SDC, abstract, models) with the other checks
+                             that concern a layout, each with its failing case
+   ========================  ===================================================================================
+
+Timing at the ports
+-------------------
+
+.. table:: Worst port slacks with the 1.1 hand-off SDC and with the project's constraints (run R22)
+
+   =====  ======  ============  =========  =========  =============  =========  =========
+   mode   corner  setup port    hand-off   project    hold port      hand-off   project
+   =====  ======  ============  =========  =========  =============  =========  =========
+   func   slow    spot_ready    2.388 ns   2.388 ns   pix_data[56]   0.255 ns   0.255 ns
+   func   fast    spot_ready    3.667 ns   3.667 ns   pix_data[56]   0.074 ns   0.073 ns
+   shift  slow    scan_out[5]   24.562 ns  24.562 ns  scan_in[1]     0.289 ns   0.288 ns
+   shift  fast    scan_out[5]   25.879 ns  25.882 ns  scan_in[1]     0.099 ns   0.101 ns
+   =====  ======  ============  =========  =========  =============  =========  =========
+
+The largest difference over the 1,240 port slacks was 2.4 ps (shift, fast).
+``make models-check`` timed every port of each 1.1 model on four instances
+(1,056 checks in func, 128 in shift, both corners), and the models were
+written one mode and corner a session, as 1.0's. The worst func setup
+slacks at the ports equal 1.0's (spot_ready); the worst func hold at a port
+is 0.074 ns at the fast corner against 1.0's 0.036 ns.
+
+Clocks of release 1.1
+---------------------
+
+.. table:: Insertion delay of the register trees of release 1.1 (run R22, clock report)
+
+   ==========  ======  ====================  =======  ======
+   clock       corner  min to max            mean     skew
+   ==========  ======  ====================  =======  ======
+   core_clk    slow    2.557 to 2.812 ns     2.657    0.255
+   core_clk    fast    1.085 to 1.208 ns     1.147    0.122
+   pix_clk     slow    1.925 to 2.100 ns     2.037    0.175
+   pix_clk     fast    0.809 to 0.883 ns     0.861    0.075
+   tx_clk      slow    1.931 to 1.936 ns     1.933    0.004
+   tx_clk      fast    0.818 to 0.820 ns     0.820    0.002
+   ==========  ======  ====================  =======  ======
+
+The trees stay inside the slow-corner windows of 2.4 to 3.0 ns (core_clk)
+and 1.6 to 2.2 ns (pix_clk, tx_clk), so a top balanced to 1.0's windows
+needs no change. The means moved by +0.044 ns (core_clk) and +0.054 ns
+(pix_clk) against 1.0; pix_clk now has 2,113 register sinks against 1,069,
+the input FIFO's new storage hanging on 16 new clock gates, and its skew
+rose from 0.047 to 0.175 ns. The fast-to-slow ratios of the means are 0.432,
+0.422 and 0.424, within 2.2% of each other. The twelve macro clock pins of
+core_clk are tapped at 2.260 to 2.414 ns (slow) and 0.970 to 1.053 ns (fast).
+
+.. table:: Insertion delay of scan_clk in shift mode, release 1.1 (run R22, the ECO's final report)
+
+   ==============  ====================  ====================
+   tree            slow                  fast
+   ==============  ====================  ====================
+   core_clk tree   4.233 to 4.488 ns     1.777 to 1.899 ns
+   pix_clk tree    3.989 to 4.164 ns     1.730 to 1.805 ns
+   tx_clk tree     4.480 to 4.484 ns     1.874 to 1.876 ns
+   ==============  ====================  ====================
+
+Scan chains of release 1.1
+--------------------------
+
+The ECO swapped its new flops to scan flops and stitched each into the
+chain of its clock domain after the nearest flop of that domain, so the chains are longer and less even
+than 1.0's. Each chain stays in one domain and no chain
+inverts.
+
+.. table:: Scan chains of release 1.1 (run R22, scan chain view)
+
+   =====  ========  =====  ==========
+   chain  domain    flops  1.0 flops
+   =====  ========  =====  ==========
+   0      core_clk  1,783  1,771
+   1      core_clk  1,784  1,772
+   2      core_clk  1,794  1,772
+   3      core_clk  1,976  1,771
+   4      core_clk  2,214  1,772
+   5      core_clk  2,102  1,772
+   6      pix_clk   2,113  1,069
+   7      tx_clk    88     88
+   =====  ========  =====  ==========
+
+A full load takes 2,214 scan_clk cycles, 88.6 us at 25 MHz (1.0: 1,772 and
+70.9 us). The test pattern files of the top must be made from the 1.1 chain
+view; 1.0's chains do not fit the 1.1 layout. ``make eco-own-checks`` runs
+two rounds of 4,492 shifts through every chain of the routed 1.1 netlist
+(R22).
+
+Power of release 1.1
+--------------------
+
+At the typical corner with the workload run's activity, one instance takes
+38.663 mW (sign-off, R21 and R22), of which 12.975 mW are in the clocks,
+30.850 mW are internal, 7.791 mW are switching and 0.022 mW are leakage
+(R22), against 36.4 mW in 1.0. Fed over its TopMetal1 pins, the block's own
+static drop is 0.107% of the supply on the worse rail (1.285 mV, R22), so
+the top's grid must keep its drop at each instance's pins within 2.89%.
+
+Limits of release 1.1
+=====================
+
+* Link backpressure. Release 1.1 keeps pix_ready high at the full link rate
+  for the union patterns within its bounds (specification, section "Input
+  FIFO of 32 beats": pairs of rows and pairs beside a 250-record flush up to
+  24 runs, three zones up to 19 runs a row, 16 beside a flush, a bar over up
+  to 24 runs ending a frame, a run in row 255 with up to 31 folds, 29 beside
+  a flush). The beyond-bounds scenes of 1.0 no longer stall (R21, R22). A run
+  in row 255 uniting 24 roots of row 254 with 24 of the previous frame's row
+  255 (47 folds) still stalls pix_ready 23 pix cycles with 24 runs in row 0
+  (run R16) and about 43 beside a 250-record flush (review model), with no
+  beat or record lost. The pixel receiver must honour pix_ready at all
+  times, as for 1.0.
+* Flushes. Every bounded flush of the bench's beyond-bounds scenes ends
+  within 1,100 core cycles, the longest 1,044 for the 47-fold run in row 255
+  (R22). Before a series end the same run gives a flush of about 1,116
+  cycles (review model), outside the bound.
+* Fast-corner insertion delays, as for 1.0: the fast-corner delays lie
+  below the slow-corner windows, with the ratios within 2.2%.
