@@ -15,8 +15,9 @@ packer on the east.
 
 **Release 1.1 is the current release: commit c3e887d, signed off.** It is a
 functional ECO on the routed layout of release 1.0 that removes the link
-stalls of union bursts beyond the 1.0 bounds and brings the last-row flushes
-within the flush bound, with the pins and outline of 1.0, so the chip top
+stalls of the union bursts beyond the 1.0 bounds that 1.0's beyond-bounds
+scenes show, and brings their last-row flushes within the flush bound, with
+the pins and outline of 1.0, so the chip top
 places it where 1.0 stood. Its release run, R21, ran
 `make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
 that commit: both sign-off configurations ended **SIGNOFF PASS** (1.0: 28
@@ -62,8 +63,9 @@ synthesis by the sign-off's equivalence check and to the patched RTL by
 4.451 ns), R19 and R20, whose layout R21 rebuilt unchanged from the release
 commit ([runs/](runs/runs.rst)).
 
-Two weaknesses of the ECO stay open (`signoff/pending`, under "What is
-closed and what is open"): the changed logic meets timing only after the
+Three items of 1.1 stay open (`signoff/pending`, under "What is closed
+and what is open"). A run in row 255 with 47 folds, outside the 1.1 link
+bounds, still stalls the link (23 pix cycles, R16). Of the ECO itself, the changed logic meets timing only after the
 repairs (-2.805 ns after buffering alone at the slow corner, against the aim
 of about 5% of the period, R20), and the edit is larger than the change
 needs (19,356 cells of 1.0 replaced, mostly for endpoints that a weakness of
