@@ -97,7 +97,7 @@ beyond-bounds scenes.
 | insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.085 to 1.208, 0.809 to 0.883, 0.818 to 0.820 ns; ratio rule passed | R21 (clock report) | ratio met, absolute window open by design |
 | skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255 (0.552 with the macro pins), 0.175, 0.004 ns at slow | R22 (clock report) | met |
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 1.38% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R21 (hold report) | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0), and in the workload and dense runs | bench of the patched copy, R21 | met, goal met |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0), and in the workload and dense runs; the 47-fold run in row 255 stalls 23 pix cycles (R16) | bench of the patched copy, R21 | goal met; met inside the 1.1 bounds, the 47-fold run open (eco_fold_run_stall) |
 | flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (the 47-fold run in row 255; goal at most 1,100; 990 recorded for the first scene, the pairs beside the flush); 916 in the workload run | bench of the patched copy, R22 (R21: goal met) | met, goal met |
 | frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 32,258 cells added, 19,356 removed, 0 resized, 0 moved, 69,638 nets rerouted | R21 ([frozen]) | met |
 | outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R21 (goals) | met |
