@@ -1554,8 +1554,8 @@ and 916, 0, and 66, as in 1.0. Lines and branches were covered at 99.655%
 and 99.123%, and the mutant draw caught 26 of 30, the four survivors being
 those of 1.0.
 
-The release run R21 (commit c3e887d) ran the same bench on the patched copy
-and on the ECO layout's netlist within the whole sign-off of release 1.1,
+The release run R21 (commit c3e887d) ran the same bench on the patched RTL
+and on its netlists within the whole sign-off of release 1.1,
 which ended SIGNOFF PASS. Both goals held: no link stall in the
 beyond-bounds windows (goal at most 0) and every bounded flush of those
 scenes within 1,100 cycles. The figures it recorded are 0 stall cycles and a

@@ -22,8 +22,8 @@ The lock group was not applicable in this run: the clean clone lay in a
 folder without the locked limits beside it, so the sign-off compared
 nothing. ``signoff run --only lock`` on a second clean clone of c3e887d,
 placed beside the locked limits, then passed for both configurations (1.0:
-3 of 3, 1.1: 2 of 2), each with its own ``--out``. No whole run was made
-with the lock read.
+3 of 3, 1.1: 2 of 2), each with its own ``--out``. A whole run with the lock read followed as
+R22 (its record).
 
 ``--record`` wrote 19 figures of ``dace_spf_eco`` to ``runs/signoff.csv``;
 the rows of ``dace_spf`` came out unchanged (R14's figures).

@@ -103,6 +103,13 @@ them; routed, the paths do not need those buffers. This reading of the stage
 report and the buffer list is an inference: no run has repaired hold on
 those paths with the routed skew to confirm it. 1.0 has 140 such buffers.
 
+Layout picture
+--------------
+
+``make eco`` on R22's build folder, from a clone of 2ad90aa, drew the
+layout picture afresh (every other stage was up to date); it is byte for
+byte the committed ``doc/images/dace_spf_eco.png``, which R21's build drew.
+
 Not run
 -------
 

@@ -113,13 +113,10 @@ corner when the worst hold path through it, in either mode, would miss there
 without its delay; the rest is margin that the repairs added. Only about 170
 of the 1,544 are needed at either corner, most of them at macro pins as in
 1.0 (164 at slow and 173 at fast in R14). The domain-boundary and scan
-share rose from 1.0's 140 buffers to 887, all but one margin: 777 of them
-sit before scan inputs, most in the accumulator, the flush and the input
-FIFO, whose flops the ECO stitched anew. Its repair stage read 467
-shift-mode hold misses at the fast corner with the core_clk tree's skew
-estimated at 0.239 ns, against 0.122 ns once routed (R22's record); that
-this estimate caused the buffers is an inference that no run has
-confirmed.
+share rose from 1.0's 140 buffers to 887, all but one margin, most of them
+before scan inputs of the flops that the ECO stitched anew; R22's record
+gives where they sit and a cause that the stage reports suggest, which no
+run has confirmed.
 
 | cause | in the layout | needed at slow | needed at fast | margin alone |
 |---|---|---|---|---|
@@ -202,10 +199,8 @@ configuration with the [frozen] table and the two goals, both met (no link
 stall beyond the 1.0 bounds, every bounded flush within 1,100 cycles); the
 whole sign-off of both configurations and the own checks on both layouts in
 one command from a clean checkout (R21), and again with the lock read
-(R22). The 1.0 rows union_burst_stalls
-and last_row_flush of `signoff/pending` are met by 1.1 for the scenes of the
-beyond-bounds case; the 47-fold run in row 255, outside the bounds that the
-specification derives for 1.1, still stalls the link (23 pix cycles in R16).
+(R22). The 1.0 rows union_burst_stalls and last_row_flush of
+`signoff/pending` are met by 1.1 for the scenes of the beyond-bounds case.
 
 Release 1.1, open: eco_fold_run_stall, eco_cone_structure and
 eco_edit_size (below), and insertion_fast_corner, carried from 1.0.
@@ -282,7 +277,9 @@ Open, each with its figure. The first three are rows of
 - eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254
   united with 24 of the previous frame's row 255), outside the link bounds
   that the specification derives for 1.1, still stalls the link 23 pix
-  cycles with 24 runs in row 0 (R16; 1.0: 39), about 43 beside a 250-record
+  cycles with 24 runs in row 0 (R16, on the RTL of the 32-beat FIFO
+  candidate, commit 7498a81; 39 with the first part of the change alone),
+  about 43 beside a 250-record
   flush (review model), and before a series end its 250-record flush takes
   about 1,116 cycles (review model). Its unions hold the resolver about 95
   core cycles against the 58.9 that the 32-beat input FIFO absorbs; a
