@@ -213,8 +213,10 @@ once the clocks run. After the core reset is released, the block clears its
 label table in 515 core cycles (about 4.5 us) before pix_ready can rise.
 
 Later resets of a single domain are allowed at any time, and their effects at
-the ports are given in the interface specification. The top does not need to
-hold off the pixel receiver or the packer during them.
+the ports are given in the interface specification. After a pix reset the
+aborted or held frame is flushed when the next beat arrives; a receiver that
+stops after a reset sends one header first. The top does not need to hold off
+the pixel receiver or the packer during them.
 
 Test mode
 =========

@@ -224,33 +224,34 @@ Trailer
 
 .. table:: Trailer words
 
-   ======  =======  ======  ======================================================
+   ======  =======  ======  ==================================================================================
    word    bits     width   field
-   ======  =======  ======  ======================================================
+   ======  =======  ======  ==================================================================================
    0       61:46    16      frame number
    0       45:44    2       end kind: 0 series continues, 1 series end, 2 aborted
    0       43:28    16      spot records sent by this flush
    0       27:12    16      truncated pieces cut by operations of this frame
    1       61:46    16      row drops, runs beyond RUNS_PER_ROW in a row
-   1       45:30    16      list drops, runs beyond 1,024 in the frame
+   1       45:30    16      list drops, labeled runs beyond the 1,024th of the frame (pool drops do not count)
    1       29:14    16      pool drops, runs that found no free label
    2       61:46    16      hunt count, beats discarded since the previous frame end
    2       45:30    16      threshold of the frame
    2       29:10    20      minimum spot size of the frame
    2       9:4      6       longest span of the frame
    3       61:46    16      runs labeled in the frame
-   ======  =======  ======  ======================================================
+   ======  =======  ======  ==================================================================================
 
 Bits not listed are 0, and all counts saturate at 16'hFFFF. The flush of a
 frame, and its trailer, start at the next frame or end-of-series header, or
-at once when a pix reset aborts the frame or ends the series. An end-of-series header with no frame
-before it in the series starts no flush.
+at the first beat written after a pix reset that aborts the frame or ends
+the series. An end-of-series header with no frame before it in the series
+starts no flush.
 
 A dropped run is handled as follows. A run beyond RUNS_PER_ROW in its row is
 discarded with its pixels. A run that needs a new label when none is free is
-discarded with its pixels. A run beyond 1,024 in a frame keeps its label and
-pixels, but the next frame cannot link to it, so its spot can be split across
-the two frames.
+discarded with its pixels. A labeled run beyond the 1,024th of a frame keeps
+its label and pixels, but the next frame cannot link to it, so its spot can
+be split across the two frames.
 
 Aborted filler
 --------------
