@@ -148,6 +148,31 @@ class Program:
                 if other['trailer'] not in trailers:
                     trailers.append(other['trailer'])
 
+    def choice(self, outcomes):
+        # Each outcome of a reset is run on its own copy of the model, and its records become one form of the
+        # stretch. The forms may differ in their number of flushes, which the testbench learns from the first
+        # trailer, so none of them is timed. The model goes on from the first outcome.
+        start = len(self.model.events)
+        runs = []
+        for outcome in outcomes:
+            model = copy.deepcopy(self.model)
+            outcome(model)
+            runs.append(model)
+        events = [{'kind': 'choice'}]
+        for model in runs:
+            if later_state(model) != later_state(runs[0]):
+                raise ModelError('the outcomes of a reset leave the model in different states')
+            added = model.events[start:]
+            if not added or any(event['kind'] != 'flush' or event['void'] for event in added):
+                raise ModelError('a form of a choice must hold flushes alone')
+            events.append({'kind': 'form'})
+            for event in added:
+                event['timed'] = False
+                events.append(event)
+        events.append({'kind': 'endchoice'})
+        self.model = runs[0]
+        self.model.events[start:] = events
+
     def idle(self, ns):
         self.line('idle %d' % ns)
         self.delay_ns += ns
@@ -170,6 +195,9 @@ class Program:
             handle.write('\n'.join(head + self.options + self.lines + ['end']) + '\n')
         lines = ['# made by ' + COMMAND]
         for event in events:
+            if event['kind'] in ('choice', 'form', 'endchoice'):
+                lines.append(event['kind'])
+                continue
             if event['kind'] == 'piece':
                 lines.append('piece %d %d %s' % (event['group'], event['before'],
                                                  ' '.join('%016x' % word for word in event['words'])))
@@ -190,6 +218,13 @@ class Program:
             self.name, self.beats, len(flushes), spots, pieces,
             (self.beats * BEAT_NS + self.delay_ns) / 1e6))
         return flushes
+
+
+def later_state(model):
+    # what the frames after a choice can see of the model
+    return (model.live, model.parent, model.config, model.state, model.pending is None, model.frame is None,
+            model.hunt, model.previous_list is None, model.pending_frees, model.mark_pending,
+            model.pieces_since_marker)
 
 
 # shapes on a grid of 12 x 12 cells, drawn within columns and rows 2 to 10 of a cell
@@ -853,12 +888,14 @@ def fold_order():
     program.reset('pix', 200)
     program.end_of_series()
     joins = fold_beside_row_0(program)
+    review_flushes = sum(1 for event in program.model.events if event['kind'] == 'flush')
+    header_reset_sweep(program)
     flushes = program.write()
     check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
 
     # 445 live labels, and the 23 new runs of row 0 of frame 0 take 23 more while the flush frees 286
     pieces = [event for event in program.model.events if event['kind'] == 'piece']
-    sizes = [len(flush['spots']) for flush in flushes]
+    sizes = [len(flush['spots']) for flush in flushes[:review_flushes]]
     if live != 445 or len(pieces) != 50 or sizes != [0, 6, 0, 286, 66, 97, 0, 6, 2 + joins]:
         raise ModelError('fold_order: %d live labels, %d pieces, flushes of %r' % (live, len(pieces), sizes))
 
@@ -908,6 +945,60 @@ def fold_beside_row_0(program):
         raise ModelError('fold_order: the last fold of frame 71 is not queued in entry %d' % last_entry)
     cut_frame(program, 72, program.picture([corner], 9, 1610), 4)
     return joins
+
+
+# A pix reset placed at steps over the two pix_clk periods after the edge that takes a frame header, which follows a
+# held frame with one spot. Either the header reached the parser, and the held frame continues into a frame that the
+# reset aborts, or the input FIFO lost it, and the reset ends the series. In both the spot is sent before the last
+# trailer of the choice. Each scene ends with a frame cut by a pix reset. Its flush sends every spot still open, and
+# its trailer ends a form that waits for a flush the design never sends, so a design that keeps the spot fails within
+# the scene and not in the next one.
+
+HEADER_RESET_NS = 80
+HEADER_RESET_STEPS_PS = range(0, 32000, 3200)
+
+
+def header_outcomes(number):
+    following = header_beat(CONSTANTS, TYPE_FRAME, number + 1)
+    closing = header_beat(CONSTANTS, TYPE_END)
+
+    def taken(model):
+        model.beat(following)
+        model.start_picture(Picture(0, 0))
+        model.mark()
+        model.beat(closing)
+
+    def lost(model):
+        model.mark()
+        model.beat(closing)
+    return [taken, lost]
+
+
+def header_reset_scene(program, number, delay_ps):
+    program.frame(number, program.picture([(10, 12, 10, 12, 3000)], 0, number))
+    program.line('phase pix %d pix 1 %d' % (HEADER_RESET_NS, delay_ps))
+    program.line('header %016x 0' % header_beat(CONSTANTS, TYPE_FRAME, number + 1))
+    program.line('waitphase')
+    program.line('header %016x 0' % header_beat(CONSTANTS, TYPE_END))
+    program.beats += 2
+    program.delay_ns += HEADER_RESET_NS
+    program.choice(header_outcomes(number))
+    cut_frame(program, number + 2, program.picture([], 0, number + 2), 1)
+    program.drain()
+
+
+def header_reset_sweep(program):
+    program.config(CONSTANTS['RESET_THRESHOLD'], CONSTANTS['RESET_MIN_SIZE'], CONSTANTS['RESET_SPAN'])
+    for index, delay_ps in enumerate(HEADER_RESET_STEPS_PS):
+        header_reset_scene(program, 300 + 4 * index, delay_ps)
+
+
+def header_reset():
+    program = Program('header_reset')
+    program.line('powerup')
+    program.tx('ready high')
+    header_reset_sweep(program)
+    return program.write()
 
 
 def cut_frame(program, number, picture, rows):
@@ -1276,7 +1367,7 @@ def write_unflagged(name, flushes):
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
-                  saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order):
+                  saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order, header_reset):
         build()
 
 
