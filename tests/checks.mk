@@ -20,7 +20,7 @@ endif
 
 .PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails clock-report clock-report-fails hold-report \
   hold-report-fails utilization wells wells-fails saturation-run saturation-run-fails saturation-fold-run \
-  saturation-fold-run-fails beyond-bounds-run
+  saturation-fold-run-fails beyond-bounds-run eco-header-reset-unmended eco-header-reset-run header-reset-run
 
 # $(call netlist_sim,TOP,TESTBENCH,NETLIST,LOG) writes the file list beside the log and the exit status to LOG.status
 define netlist_sim
@@ -88,6 +88,74 @@ beyond-bounds-run: tests/cases/beyond.stim tests/cases/beyond.exp
 	  echo "beyond-bounds-run: listed miss, $$(grep -c "link stall cycles where" $$log) windows with link stall," \
 	    "$$(grep -c "core cycles, more than" $$log) flushes over the bound (signoff/pending: union_burst_stalls, last_row_flush)"; \
 	  exit 1
+
+# A pix reset just after the frame header that follows a held frame (tests/cases/header_reset.stim), on three copies
+# of the sources: the patched copy, the patched copy without eco/12_header_taken.patch, and the 1.0 RTL with the
+# testbench patches alone. Each copy lies in its own folder, made again on every run.
+UNMENDED_SRC := build/$(DESIGN_TOP)_unmended/src
+UNMENDED_PATCHES = $(filter-out eco/12_header_taken.patch,$(ECO_PATCH_FILES))
+RELEASE_BENCH_SRC := build/$(DESIGN_TOP)_release_bench/src
+BENCH_PATCHES = $(shell grep -L '^+++ b/rtl/' $(ECO_PATCH_FILES))
+
+# $(call patched_copy,FOLDER,PATCHES): rtl and tb copied into FOLDER, the patches applied in order, and a design.json
+# beside them that names the copy's RTL as eco/design.json names the patched copy's
+define patched_copy
+@rm -rf $(1)
+@mkdir -p $(1)
+@cp -r rtl tb $(1)/
+@for patch in $(2); do \
+  patch -p1 -s -t -d $(1) --no-backup-if-mismatch -r - < $$patch \
+    || { echo "failed: $$patch does not apply"; rm -rf $(1); exit 1; }; \
+done
+@sed 's#build/$(DESIGN_TOP)_eco/src/#$(1)/#' eco/design.json > $(1)/design.json
+@echo "sources: $(words $(2)) patches applied in $(1)"
+endef
+
+# $(call copy_case_run,TEST,FOLDER OF THE RTL,TESTBENCH,LOG) writes the exit status to LOG.status
+define copy_case_run
+@mkdir -p $(LOGS)
+@printf '%s\n' $(addprefix $(2)/,$(RTL_FILES)) $(3) $(NETLIST_MODELS) > $(4:.log=.f)
+@echo "simulator: dace_spf_tb +test=$(1) on $(2) with $(3)"
+@$(call simulate_rtl,dace_spf_tb,$(4:.log=.f),+test=$(1) +period_ns=$(BENCH_PERIOD_NS)) > $(4) 2>&1; echo $$? > $(4).status
+endef
+
+# Outcome of each scene in the log $$log: the header taken (form 1), the header lost in the input FIFO (form 2), or a
+# failure. Only a record check of the trailers and spots counts as the fault; a watchdog, a compile error or a run
+# cut short is a failure of the run itself.
+HEADER_RESET_SCENES = $$(grep -c '^choice$$' tests/cases/header_reset.exp)
+HEADER_RESET_COUNT = taken=$$(grep -c '^choice of frame [0-9]* takes form 1 of 2$$' $$log); \
+  lost=$$(grep -c '^choice of frame [0-9]* takes form 2 of 2$$' $$log); \
+  failed=$$(($(HEADER_RESET_SCENES) - taken - lost)); \
+  echo "$@: $(HEADER_RESET_SCENES) scenes, $$taken with the header taken, $$lost with it lost in the input FIFO," \
+    "$$failed failed"
+HEADER_RESET_PASSED = { test "$$(cat $$log.status)" = 0 && grep -q "^BENCH PASS" $$log \
+  && ! grep -qE "^BENCH FAIL|^ERROR" $$log; }
+HEADER_RESET_FAULT = { test "$$(cat $$log.status)" = 0 && grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+  && grep -q "^ERROR" $$log && ! grep "^ERROR" $$log | grep -vqE "^ERROR at [0-9]+ ns: (choice of frame|trailer |spot record)"; }
+
+# the patched copy without the mend must fail on its records, which shows that the case catches the fault
+eco-header-reset-unmended: tests/cases/header_reset.stim tests/cases/header_reset.exp
+	$(call patched_copy,$(UNMENDED_SRC),$(UNMENDED_PATCHES))
+	$(call copy_case_run,header_reset,$(UNMENDED_SRC),$(UNMENDED_SRC)/tb/dace_spf_tb.sv,$(LOGS)/header_reset_unmended.log)
+	@log=$(LOGS)/header_reset_unmended.log; grep -E "^choice of frame|^ERROR|^BENCH" $$log; $(HEADER_RESET_COUNT); \
+	  if $(HEADER_RESET_FAULT); then echo "$@: the copy without eco/12_header_taken.patch fails on its records, as it must"; \
+	  else echo "$@: the copy without the mend did not fail on its records, see $$log"; exit 1; fi
+
+# the case on the patched copy, every patch applied
+eco-header-reset-run: tests/cases/header_reset.stim tests/cases/header_reset.exp eco-sources
+	$(call copy_case_run,header_reset,$(ECO_SRC),$(ECO_SRC)/tb/dace_spf_tb.sv,$(LOGS)/header_reset_eco.log)
+	@log=$(LOGS)/header_reset_eco.log; grep -E "^choice of frame|^ERROR|^BENCH" $$log; $(HEADER_RESET_COUNT); \
+	  $(HEADER_RESET_PASSED)
+
+# The case on the frozen 1.0 RTL with the testbench patches alone. 1.0 has the fault, so this run fails while it is
+# there and is not one of the checks of CI or of the sign-off; it names a failure of any other kind as unexpected.
+header-reset-run: tests/cases/header_reset.stim tests/cases/header_reset.exp
+	$(call patched_copy,$(RELEASE_BENCH_SRC),$(BENCH_PATCHES))
+	$(call copy_case_run,header_reset,.,$(RELEASE_BENCH_SRC)/tb/dace_spf_tb.sv,$(LOGS)/header_reset_run.log)
+	@log=$(LOGS)/header_reset_run.log; grep -E "^choice of frame|^ERROR|^BENCH" $$log; $(HEADER_RESET_COUNT); \
+	  if $(HEADER_RESET_PASSED); then echo "$@: every scene of release 1.0 passed"; exit 0; fi; \
+	  if ! $(HEADER_RESET_FAULT); then echo "$@: unexpected failure, see $$log"; exit 1; fi; \
+	  echo "$@: release 1.0 keeps the fault, which eco/12_header_taken.patch mends in the patched copy"; exit 1
 
 # chain order and lengths, traced in the stitched layout and held to the stitch report
 $(CHECKS)/chains.svh: $(CHECK_DEF) $(REPORTS)/scan_chains.txt tests/scan/scan_chains.tcl

@@ -331,6 +331,7 @@ with a pass and fail count.
 | `make signoff` | everything from a clean checkout to the GDS and views of both releases, then the whole sign-off runs of both configurations side by side (`make signoff-runs`), the own checks on the 1.0 layout and those on the ECO layout; `SIGNOFF_FLAGS=--record` writes both runs' figures to `runs/signoff.csv` |
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
 | `make beyond-bounds-run` | the patterns beyond the measured bounds on the RTL, a listed miss: it prints each scene's stall cycles and flush length and fails while they miss, and names any other failure as unexpected |
+| `make eco-header-reset-run`, `make eco-header-reset-unmended`, `make header-reset-run` | the pix reset just after a frame header that follows a held frame (case `header_reset`), on the patched copy, on the patched copy without `eco/12_header_taken.patch`, which must fail on its records, and on the 1.0 RTL with the testbench patches alone, which fails while 1.0 keeps the fault; each prints how many scenes took each outcome and how many failed |
 | `make eco-sources`, `make eco-function-checks` | release 1.1: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
 | `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.1: synthesis of the patched copy with 1.0's operator choices, the comparison with 1.0's synthesis, the ECO's seven stages on the routed 1.0 database (databases `build/dace_spf_eco/eco_*.odb`, reports `eco_*.txt` joined in `reports/eco.txt`, the layout picture), its GDS and views, and the equivalence of its netlist with the patched RTL |
 | `make eco-own-checks` | release 1.1: the own checks that concern a layout (scan shift, four-state simulation, clock and hold reports, utilization, well rules, hand-off view checks, each with its failing case) on the ECO layout |
