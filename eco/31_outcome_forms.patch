@@ -1,6 +1,6 @@
 --- a/tb/dace_spf_tb.sv
 +++ b/tb/dace_spf_tb.sv
-@@ -125,6 +125,16 @@
+@@ -125,6 +125,18 @@
    bit piece_used[$];
    int flush_head = 0;
    int piece_head = 0;
@@ -14,10 +14,12 @@
 +  int choice_first_form[$];
 +  int form_first[$];
 +  int form_end[$];
++  int choice_seen = -1;
++  int choice_errors = 0;
    int dropped_flush = -1;
  
    // link figures
-@@ -320,7 +330,9 @@
+@@ -320,7 +332,9 @@
      int bound;
      int group;
      int ahead_of;
@@ -27,7 +29,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        fail({"cannot read ", path});
-@@ -332,6 +344,41 @@
+@@ -332,6 +346,41 @@
        if (fields < 1 || kind == "#" || kind == "end") begin
          continue;
        end
@@ -69,7 +71,7 @@
        if (kind == "flush") begin
          fields = $sscanf(line, "%s %d %d %d %d %d %d", kind, spots, lose, void_flag, timed, frame, bound);
          if (fields < 7) begin
-@@ -340,6 +387,12 @@
+@@ -340,6 +389,12 @@
          else if (timed == 0) begin
            fail($sformatf("the flush of frame %0d has a bound but is not timed", frame));
          end
@@ -82,7 +84,7 @@
          flush_spots.push_back(spots);
          flush_lose.push_back(lose);
          flush_void.push_back(void_flag != 0);
-@@ -377,6 +430,9 @@
+@@ -377,6 +432,9 @@
        end
      end
      $fclose(fd);
@@ -92,7 +94,7 @@
      flush_count = flush_spots.size();
      piece_count = piece_before.size();
      if (flush_count == 0) begin
-@@ -431,11 +487,50 @@
+@@ -431,11 +489,59 @@
      return candidates > 0;
    endfunction
  
@@ -100,6 +102,14 @@
 +  function automatic bit choice_open();
 +    return flush_head < flush_count && flush_choice[flush_head] >= 0
 +      && flush_head == choice_first[flush_choice[flush_head]];
++  endfunction
++
++  // errors from the first record of a choice on count against the form it takes
++  function automatic void note_choice();
++    if (choice_seen != flush_choice[flush_head]) begin
++      choice_seen = flush_choice[flush_head];
++      choice_errors = errors;
++    end
 +  endfunction
 +
 +  // until then a spot is taken by the first flush of every form that expects it
@@ -134,6 +144,7 @@
        return;
      end
 +    if (choice_open()) begin
++      note_choice();
 +      if (!take_open_spot(words)) begin
 +        fail($sformatf("spot record not expected in the first flush of any form of the choice of frame %0d: %s",
 +          flush_frame[flush_head], words_text(words[0], words[1], words[2], words[3])));
@@ -143,7 +154,7 @@
      if (!take_spot(flush_head, words, 4)) begin
        fail($sformatf("spot record not expected in the flush of frame %0d: %s", flush_frame[flush_head],
          words_text(words[0], words[1], words[2], words[3])));
-@@ -504,10 +599,45 @@
+@@ -504,10 +610,46 @@
      int cycles;
      int first;
      bit matched;
@@ -172,6 +183,7 @@
 +
 +    // the first trailer of a choice picks the form whose first flush lists it
 +    if (choice_open()) begin
++      note_choice();
 +      form = -1;
 +      for (int j = choice_first_form[choice]; j < choice_first_form[choice] + choice_forms[choice]; j++) begin
 +        if (form < 0 && trailer_listed(form_first[j], words)) begin
@@ -189,14 +201,14 @@
      // a scene whose outcome depends on the phase of a reset lists every allowed trailer
      matched = 0;
      for (int j = 0; j < trailer_count[flush_head]; j++) begin
-@@ -574,6 +704,12 @@
+@@ -574,6 +716,12 @@
      end
      check_pieces_due();
      flush_head++;
 +    if (choice >= 0 && flush_head == form_end[flush_form[flush_head - 1]]) begin
 +      form = flush_form[flush_head - 1];
-+      $display("choice of frame %0d takes form %0d of %0d", flush_frame[choice_first[choice]],
-+        form - choice_first_form[choice] + 1, choice_forms[choice]);
++      $display("choice of frame %0d takes form %0d of %0d%s", flush_frame[choice_first[choice]],
++        form - choice_first_form[choice] + 1, choice_forms[choice], errors > choice_errors ? ", with errors" : "");
 +      flush_head = choice_end[choice];
 +    end
    endfunction
