@@ -154,12 +154,13 @@
      if (!take_spot(flush_head, words, 4)) begin
        fail($sformatf("spot record not expected in the flush of frame %0d: %s", flush_frame[flush_head],
          words_text(words[0], words[1], words[2], words[3])));
-@@ -504,10 +610,46 @@
+@@ -504,10 +610,47 @@
      int cycles;
      int first;
      bit matched;
 +    int choice;
 +    int form;
++    string remark;
      if (flush_head >= flush_count) begin
        fail({"trailer not expected: ", words_text(words[0], words[1], words[2], words[3])});
        return;
@@ -201,14 +202,18 @@
      // a scene whose outcome depends on the phase of a reset lists every allowed trailer
      matched = 0;
      for (int j = 0; j < trailer_count[flush_head]; j++) begin
-@@ -574,6 +716,12 @@
+@@ -574,6 +717,16 @@
      end
      check_pieces_due();
      flush_head++;
 +    if (choice >= 0 && flush_head == form_end[flush_form[flush_head - 1]]) begin
 +      form = flush_form[flush_head - 1];
++      remark = "";
++      if (errors > choice_errors) begin
++        remark = ", with errors";
++      end
 +      $display("choice of frame %0d takes form %0d of %0d%s", flush_frame[choice_first[choice]],
-+        form - choice_first_form[choice] + 1, choice_forms[choice], errors > choice_errors ? ", with errors" : "");
++        form - choice_first_form[choice] + 1, choice_forms[choice], remark);
 +      flush_head = choice_end[choice];
 +    end
    endfunction
