@@ -1538,8 +1538,10 @@ The bench runs the beyond-bounds scenes as two runs of their own
 and the run with 29 folds in row 255 beside a 250-record flush) and prints the link stall cycles of their windows and their longest
 bounded flush, which the sign-off of release 1.1 holds to 0 and 1,100 cycles
 as goals. The cases of the design review of the change are the scenes of a
-third run, ``fold_order``, which checks every record and piece. Every 1.0
-case passes unchanged.
+third run, ``fold_order``, which checks every record and piece. Its last ten
+scenes are those of the case ``header_reset``, a pix reset just after the
+frame header that follows a held frame, which ``eco/12_header_taken.patch``
+mends (run R24). Every 1.0 case passes unchanged.
 
 Results of release 1.1
 ----------------------
