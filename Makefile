@@ -271,7 +271,7 @@ clean:
 
 # checks on every landing: sign-off's function groups, then the flow through placement with its own checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-CI_STEPS := function-checks eco-function-checks saturation-run saturation-run-fails place check-constraints check-constraints-fails \
+CI_STEPS := function-checks eco-function-checks eco-header-reset-run eco-header-reset-unmended saturation-run saturation-run-fails place check-constraints check-constraints-fails \
   equivalence x-defaults x-defaults-fails check-floorplan check-floorplan-fails signoff-early
 
 function-checks:

@@ -19,7 +19,7 @@ trailer n has end kind 1 and the held spot before it.
 The case
 --------
 
-The case ``header_reset`` (``python3 tests/gen_cases.py``, commit a197ef8)
+The case ``header_reset`` (``python3 tests/gen_cases.py``, commit 4b3e228)
 holds ten scenes at the reset configuration (threshold 1000), with spot_ready
 high. Each scene sends frame n, whose full payload holds one 3 x 3 spot of
 counts 3000 in rows and columns 10 to 12 and zero elsewhere, then the header
@@ -41,7 +41,8 @@ the next scene starts from a clean state. The bench has no thirteenth run, so
 What ran
 --------
 
-These commands ran at commit e708662, in this order:
+These commands ran, in this order, on sources equal to those of commit
+0f53030 (its parent differs in two documents only):
 
 .. code-block:: text
 
@@ -120,8 +121,8 @@ at the start of each run.
    ==========================  =====  ==========  ===========  ===========
    commit 287d540              1.2    5.7 s       55.1 s       34.9 s
    commit 287d540              11.0   7.2 s       63.5 s       41.2 s
-   commit e708662              12.4   18.0 s      73.3 s       52.8 s
-   commit e708662, unmended    13.1   14.9 s      68.4 s       47.4 s
+   commit 0f53030              12.4   18.0 s      73.3 s       52.8 s
+   commit 0f53030, unmended    13.1   14.9 s      68.4 s       47.4 s
    ==========================  =====  ==========  ===========  ===========
 
 The ten scenes take fold_order's simulated time from 1.632 ms to 4.364 ms.
