@@ -1538,10 +1538,8 @@ The bench runs the beyond-bounds scenes as two runs of their own
 and the run with 29 folds in row 255 beside a 250-record flush) and prints the link stall cycles of their windows and their longest
 bounded flush, which the sign-off of release 1.1 holds to 0 and 1,100 cycles
 as goals. The cases of the design review of the change are the scenes of a
-third run, ``fold_order``, which checks every record and piece. Its last ten
-scenes are those of the case ``header_reset``, a pix reset just after the
-frame header that follows a held frame, which ``eco/12_header_taken.patch``
-mends (run R24). Every 1.0 case passes unchanged.
+third run, ``fold_order``, which checks every record and piece. Every 1.0
+case passes unchanged.
 
 Results of release 1.1
 ----------------------
@@ -1575,6 +1573,68 @@ What the change leaves. The run with 47 folds stays outside the link bounds
 above and stalls the link (23 pix cycles in run R16 with 24 runs in row 0),
 and before a series end its flush stays outside the bound (about 1,116
 cycles in the review's model). Both are open items of release 1.1.
+
+Change for release 1.2
+======================
+
+Release 1.2 is release 1.1 with one change in the parser, taken through the
+ECO on the 1.0 layout as 1.1 is. The interface and the records stay as they
+are.
+
+The read side of the input FIFO drops its output beat at the core_clk edge
+at which the synchronized clear request arrives, whether the parser has
+taken the beat or not. No unit may therefore act on a beat, or decide an end
+kind from it, in a cycle in which it does not take that beat. In releases
+1.0 and 1.1 a frame header that follows a held frame is read twice. In the
+first cycle the parser closes the held frame with the end kind that the
+header's number decides and leaves the beat in place, and in the next it
+starts the new frame from the same beat. A clear that lands between the two
+cycles leaves the held frame closed as continuing and the new frame never
+started, so the marked beat after the reset finds no open frame, no series
+end is sent, and the open spots of the held frame wait for a frame that
+never comes.
+
+In release 1.2 the parser takes the header in the cycle that closes the held
+frame and loads its number into the frame number register, whose old value
+the closing item takes at the same edge. A start pending flag then sends the
+new frame's start in the next cycle in which the output register is free,
+from that register and the pending configuration, without reading a beat. A
+marked beat that arrives meanwhile waits one cycle and then aborts the new
+frame with end kind 2, which also ends the series. The frame end, the frame
+start and the first pixel beat leave the parser in the same cycles as
+before, and the header's FIFO entry is freed one cycle earlier.
+
+The marked-beat branch is the only other one that acts on a beat without
+taking it. It closes what is open with the end kind that the parser's own
+state gives (aborted inside a frame payload, series end otherwise) and sets
+mark handled, and the beat is then read again while hunting. Its action
+follows from the reset and not from the beat's content, so a second clear
+that withdraws the marked beat undoes nothing that it decided, and the next
+beat written after that clear carries the mark again.
+
+.. table:: State of release 1.2 against 1.1
+
+   =============  ======  ======================================================
+   state          width   content
+   =============  ======  ======================================================
+   start pending  1       a frame header was taken with the end of the held frame
+   =============  ======  ======================================================
+
+Tests
+-----
+
+The case ``header_reset`` holds ten scenes. Each sends a frame with one 3 x 3
+spot, then the header of the next frame and no further beat, and asserts a
+pix reset 0 to 28.8 ns after the pix_clk edge that takes the header, in
+steps of 3.2 ns, followed by an end-of-series header. Its expectation
+accepts the two correct outcomes as the forms of a choice: the header taken,
+so that the held frame continues and the next frame is aborted and sends the
+spot, or the header lost in the input FIFO, so that the held frame ends the
+series and sends the spot. The bench has no thirteenth run, so ``fold_order``
+ends with the same scenes. Without the change two of the ten scenes fail on
+their records, with release 1.0's RTL as with 1.1's (run R24).
+``make eco-header-reset-unmended`` shows that failure on every CI run, and
+``make header-reset-run`` is the listed miss of release 1.0.
 
 Size
 ====
