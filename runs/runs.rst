@@ -33,6 +33,7 @@ column.
    `R20 <r20_eco_timing_met.rst>`_             9ac0875  ECO, record missing   +0.469    0.000     +0.035     n/a       0      2,812,301
    `R21 <r21_release_1_1.rst>`_                c3e887d  SIGNOFF PASS, 1.1     +0.469    0.000     +0.035     n/a       0      2,812,301
    `R22 <r22_release_lock.rst>`_               2ad90aa  PASS 1.1, lock read   +0.469    0.000     +0.035     n/a       0      2,812,301
+   `R23 <r23_eco_1_2.rst>`_                    287d540  ECO 1.2, cut at DRC   +0.435    0.000     +0.032     n/a       0      n/a
    `R24 <r24_header_reset_case.rst>`_          0f53030  testbench             n/a       n/a       n/a        n/a       n/a    n/a
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
