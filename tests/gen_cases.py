@@ -787,6 +787,108 @@ def beyond_last_row():
     return flushes
 
 
+# Scenes measured over clock phases (make clock-phases), one window a case. Neither testbench prints a window that
+# stays within its limit unless goals are set, and release 1.0's refuses goals, so a case with one window tells a
+# quiet window from a missing one on both releases.
+
+def measurement_start(name):
+    program = Program(name)
+    program.line('powerup')
+    program.tx('ready high')
+    program.config(1000, 1, 16)
+    return program
+
+
+def measurement_end(program):
+    flushes = program.write()
+    check_flushes(flushes, row_drops=0, list_drops=0, pool_drops=0)
+    return flushes
+
+
+def row_0_runs():
+    return [(0, 0, 0, 0, 3000, 0, 4, 0, RUNS_PER_ROW, 1)]
+
+
+# the table "Pattern at the bound": 21 pairs of 24 runs in rows 100 to 141 between empty frames
+def pair_bound():
+    program = measurement_start('pair_bound')
+    empty = program.picture([], 9, 1701)
+    stall_free(program, 1, empty)
+    program.frame(2, program.picture(pairs(100, 21, 24), 9, 1702))
+    program.frame(3, empty)
+    program.frame(4, empty)
+    program.end_of_series()
+    program.line('stall_end')
+    flushes = measurement_end(program)
+    sizes = [(spot[0] >> 42) & COUNT_MAX for flush in flushes if flush['frame'] == 3 for spot in flush['spots']]
+    if sizes != [117] * 21:
+        raise ModelError('pair_bound: the flush of frame 3 sends %r' % sizes)
+    return flushes
+
+
+# a bar over four runs ending frame 2, whose flush sends the 250 squares of frame 1, and 24 runs in row 0 of frame 3
+def bar_flush_row_0():
+    program = measurement_start('bar_flush_row_0')
+    program.frame(1, program.picture(SQUARES, 9, 1711))
+    stall_free(program, 2, program.picture(last_row_bar(4), 9, 1712))
+    program.frame(3, program.picture(row_0_runs(), 9, 1713), rows=CLOSING_ROWS)
+    program.bound_flush(FLUSH_BOUND)
+    cut_window(program)
+    return measurement_end(program)
+
+
+def fold_run_frames(program, number, shapes, seed):
+    # the roots of frame number in row 255, and the 47 folds of the run in row 255 of the next frame
+    old_roots, last_rows = last_row_run(RUNS_PER_ROW)
+    program.frame(number, program.picture(shapes + [old_roots], 9, seed))
+    count_unions(program.model)
+    stall_free(program, number + 1, program.picture(last_rows, 9, seed + 1))
+    if program.model.unions != 2 * RUNS_PER_ROW - 1:
+        raise ModelError('%s: the run in row 255 makes %d folds' % (program.name, program.model.unions))
+
+
+# frames 16 to 18 of the beyond case: the 47-fold run closes 250 records, and frame 18 is empty
+def fold_run_flush():
+    program = measurement_start('fold_run_flush')
+    fold_run_frames(program, 16, SQUARES, 1721)
+    program.frame(18, program.picture([], 9, 1723))
+    program.bound_flush(FLUSH_BOUND)
+    program.end_of_series()
+    program.line('stall_end')
+    return measurement_end(program)
+
+
+# the 47-fold run with 24 runs in row 0 of the next frame and no flush beside it
+def fold_run_row_0():
+    program = measurement_start('fold_run_row_0')
+    fold_run_frames(program, 1, [], 1731)
+    program.frame(3, program.picture(row_0_runs(), 9, 1733), rows=CLOSING_ROWS)
+    cut_window(program)
+    return measurement_end(program)
+
+
+# the same beside the flush of 250 records, the series going on
+def fold_run_row_0_flush():
+    program = measurement_start('fold_run_row_0_flush')
+    fold_run_frames(program, 1, SQUARES, 1741)
+    program.frame(3, program.picture(row_0_runs(), 9, 1743), rows=CLOSING_ROWS)
+    program.bound_flush(FLUSH_BOUND)
+    cut_window(program)
+    return measurement_end(program)
+
+
+# The 47-fold run ends the series, so its flush of the 250 squares waits for the fold queue. The window also holds
+# the first rows of the next series, with 24 runs in row 0, which meet that wait.
+def fold_run_series_end():
+    program = measurement_start('fold_run_series_end')
+    fold_run_frames(program, 1, SQUARES, 1751)
+    program.end_of_series()
+    program.bound_flush(FLUSH_BOUND)
+    program.frame(10, program.picture(row_0_runs(), 9, 1760), rows=CLOSING_ROWS)
+    cut_window(program)
+    return measurement_end(program)
+
+
 # Review scenes of the release 1.1 change, whose records are exact on release 1.0 as well. A fold cuts record a
 # only where no accumulation reaches it first, which is where a run unites a young root of the row above with old
 # roots of the previous frame whose labels fall from left to right. An old root that the run's own accumulation
@@ -1367,7 +1469,8 @@ def write_unflagged(name, flushes):
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
-                  saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order, header_reset):
+                  saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order, header_reset, pair_bound,
+                  bar_flush_row_0, fold_run_flush, fold_run_row_0, fold_run_row_0_flush, fold_run_series_end):
         build()
 
 
