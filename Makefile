@@ -288,3 +288,4 @@ ci:
 
 include tests/checks.mk
 include eco/eco.mk
+include tests/phases.mk
