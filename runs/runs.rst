@@ -35,6 +35,7 @@ column.
    `R22 <r22_release_lock.rst>`_               2ad90aa  PASS 1.1, lock read   +0.469    0.000     +0.035     n/a       0      2,812,301
    `R23 <r23_eco_1_2.rst>`_                    287d540  ECO 1.2, cut at DRC   +0.435    0.000     +0.032     n/a       0      n/a
    `R24 <r24_header_reset_case.rst>`_          0f53030  testbench             n/a       n/a       n/a        n/a       n/a    n/a
+   `R25 <r25_clock_phases.rst>`_               4cba39d  testbench, phases     n/a       n/a       n/a        n/a       n/a    n/a
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's, R10's, R15's and R16's (the input FIFO of 32 beats) are areas at
