@@ -254,26 +254,38 @@ A full load therefore takes 1,772 scan_clk cycles, 70.9 us at 25 MHz.
 Limits of release 1.0
 =====================
 
-The release carries three open items, each with its figure; the top should
-plan for them.
+The release carries four open items, each with its figure; the top should
+plan for them. Each stall and flush figure is the largest over 25 phases of
+core_clk against pix_clk and tx_clk (run R25).
 
-* Link backpressure beyond the measured bounds. Inside the bounds of the
-  specification's throughput section (pairs of rows of up to 24 runs, three
-  zones of up to 13 runs a row, a bar over at most 4 runs ending a frame,
-  pairs of up to 18 runs beside a flush of 250 records) pix_ready stays high
-  at 250 Mpixel/s. Beyond them pix_ready falls while the resolver's folds
-  drain, and every record stays exact: 76 pix cycles for a bar over 24 runs
-  ending a frame, 53 for three zones of 14 runs a row over 36 rows, 14 for
-  ten pairs of 24 runs beside a 250-record flush (the testbench's
-  beyond-bounds case at commit fe6b620). The pixel receiver must therefore
-  honour pix_ready at all times, as the interface specification requires.
+* Link backpressure. Inside the bounds of the specification's throughput
+  section (pairs of rows of up to 24 runs, three zones of up to 13 runs a
+  row, a bar over at most 4 runs ending a frame, pairs of up to 18 runs
+  beside a flush of 250 records) pix_ready stays high at 250 Mpixel/s, with
+  two exceptions: pairs of 24 runs stall up to 5 pix cycles at some phases
+  of core_clk, and beside a 250-record flush the bar over 4 runs stalls up
+  to 6 pix cycles. Beyond the bounds pix_ready falls while the resolver's
+  folds drain, and every record stays exact: 76 pix cycles for a bar over 24
+  runs ending a frame, 59 for three zones of 14 runs a row over 36 rows, 14
+  for ten pairs of 24 runs beside a 250-record flush (the testbench's
+  beyond-bounds case), and 155 for a run in row 255 that unites 24 roots of
+  row 254 with 24 of the previous frame's row 255, with 24 runs in row 0 of
+  the next frame (160 beside a 250-record flush). The pixel receiver must therefore honour pix_ready at all
+  times, as the interface specification requires.
 * Flushes over the 1,100-cycle bound. The bound holds for a last row inside
   the frame boundary bound (972 cycles with 250 records in run R14's dense
   run). A bar in row 255 over 24 runs of row 254 gives 1,112 cycles with 250
   records, and a run in row 255 that unites 24 roots of row 254 with 24 of
-  the previous frame's row 255 gives 1,256 (beyond-bounds case, commit
-  fe6b620). Every record of these cases stays exact; the flush only ends
-  later.
+  the previous frame's row 255 gives 1,256 (beyond-bounds case). Every
+  record of these cases stays exact; the flush only ends later.
+* A pix reset just after a frame header that follows a held frame. When the
+  input FIFO's clear lands between the cycle in which the parser closes the
+  held frame and the cycle in which it starts the next, the held frame goes
+  out with end kind 0, no abort and no series end follow, and its open spots
+  come out later under a trailer of another series. Two of the ten scenes of
+  the case header_reset fail this way (run R24). A top that pulses
+  pix_rst_n only between series, after the end-of-series header has been
+  taken, does not meet it.
 * Fast-corner insertion delays. The clock windows are set at the slow
   corner, and the fast-corner delays in the clock table lie below them; the
   top's trees, built from the same cells, scale with them (ratios within

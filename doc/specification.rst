@@ -964,28 +964,34 @@ the cycles that the 16-beat input FIFO absorbs.
    ==================  ====================  ==============  ====================
    pattern             budget                bound           measured stalls
    ==================  ====================  ==============  ====================
-   pair of rows        8k - 2 a pair         k = 24, p = 4   0 at k = 24
+   pair of rows        8k - 2 a pair         k = 24, p = 4   up to 5 at k = 24
    three zones         8k - 2 a row          k = 13, p = 4   0 at k = 13, 48 at
                                                              k = 14, 621 at 21
    pair beside a       8k - 2 and about 64   k = 18, p = 4   0 at k = 18, 4 at
    250-record flush    reads a pair                          k = 20, 10 at 24
    ==================  ====================  ==============  ====================
 
+Stall and flush figures from the testbench are the largest over 25 phases
+of core_clk against pix_clk and tx_clk (run R25, ``make clock-phases``).
 The figures beyond the bounds in this table were measured during the design
-review with stimuli outside the testbench, over row counts that it does not
-record. The testbench's beyond-bounds case (``make beyond-bounds-run``, a
-listed miss that fails while these patterns stall) repeats them with
-committed stimuli at commit fe6b620: three zones of 14 runs a row over 36
-rows stall 53 cycles (36 rows is the most that 512 labels hold), ten pairs of
-24 runs beside the 250-record flush stall 14 and the flush takes 975 cycles,
-and a bar over 24 runs ending a frame stalls 76. Every record stays exact.
+review at one phase, with stimuli outside the testbench, over row counts
+that it does not record. The testbench's beyond-bounds case (``make
+beyond-bounds-run``, a listed miss that fails while these patterns stall)
+repeats them with committed stimuli: three zones of 14 runs a row over 36
+rows stall up to 59 cycles (36 rows is the most that 512 labels hold), ten
+pairs of 24 runs beside the 250-record flush stall 14 and the flush takes up
+to 976 cycles, and a bar over 24 runs ending a frame stalls 76. Every record
+stays exact.
 
 In the pair pattern a row of k runs that each take a new label is followed by
 a bar that unites them, and the pairs alternate between the ends of the row.
 The bar's folds wait while the next row's runs pass and drain in the rest of
 the pair, so Q is 0 when the next bar starts, the queue holds k - 1 <=
-FOLD_QUEUE_DEPTH + 1 and the burst gives 28.8 cycles at k = 24. The budget,
-190 of 235.52 cycles at k = 24, holds with room.
+FOLD_QUEUE_DEPTH + 1 and the burst gives 28.8 cycles at k = 24, against the
+29 that the FIFO absorbs, so a fraction of a cycle of clock phase decides
+whether the link stalls. Over 25 phases the 21 pairs stall up to 5 pix
+cycles, at 19 of them. The budget, 190 of 235.52 cycles at k = 24, holds
+with room.
 
 In the three-zone pattern every row holds k one-pixel runs four columns apart
 and a bar. Zone z covers columns 84z to 84z + 83. Row y holds its runs in zone
@@ -1012,7 +1018,8 @@ row 255 therefore holds the link for its unions and all its folds, and
 
 gives k = 4 whatever row 0 of the next frame holds. The measured stall is 0
 for k = 4 with 24 runs in row 0, 4 cycles at k = 5, 7 at k = 6 and 76 at
-k = 24, and with 4 runs in row 0 still 74 at k = 24.
+k = 24, and with 4 runs in row 0 still 74 at k = 24. Beside a 250-record
+flush the bar over 4 runs stalls up to 6 pix cycles.
 
 The label pool limits how often a pattern repeats. A pair takes k new
 labels, and a label linked in frame g stays live until the sweep after frame
@@ -1032,6 +1039,8 @@ are given under `Link bounds of release 1.1`_.
 
 The testbench checks the pair bound with no link stall cycle allowed, on a
 frame that follows an empty frame and is followed by one (the ``dense`` run).
+Release 1.0 passes that run at the testbench's own clock phase and fails it
+at 19 of the 25 phases of R25; release 1.2 passes at all 25.
 Rows 100 to 141 hold 21 pairs of one-pixel runs four columns apart and their
 bars.
 
@@ -1105,8 +1114,8 @@ Larger bars in the last row are outside the bound of release 1.0 (release
 in row 255 over 24 runs of row 254 gives a flush of 1,112 cycles, and a run in
 row 255 that unites 24 one-pixel roots of row 254 with 24 of the previous
 frame's row 255 (47 folds) 1,256 cycles (the testbench's beyond-bounds case,
-``make beyond-bounds-run`` at commit fe6b620; the design review measured
-1,111 and 1,254 with earlier stimuli).
+``make beyond-bounds-run``; the design review measured 1,111 and 1,254 with
+earlier stimuli).
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk with its third register, four reads and a
@@ -1397,8 +1406,9 @@ above with RUNS_PER_ROW of the previous frame's row (47 folds). Its unions
 fill the fold queue after 24 cycles, and each of the other 23 waits for a
 fold to start, three cycles each, so the run holds the resolver about
 24 + 3 x 23 + 2 = 95 cycles (1.0: about 164), and the link sees about
-(95 - 29) / 1.84 = 36 pix cycles of backpressure (1.0: about 73). Beside a
-flush the folds start about every 4.3 cycles and the model gives 58. Even a
+(95 - 29) / 1.84 = 36 pix cycles of backpressure (1.0: about 73, measured
+155). Beside a flush the folds start about every 4.3 cycles and the model
+gives 58. Even a
 fold queue of 48 entries would leave the 47 unions at one a cycle, 49 cycles
 against the 29 that the input FIFO absorbs. These stalls remain open items
 against the requirement.
@@ -1434,11 +1444,11 @@ the resolver about 26 + 3 (f - 24) cycles, and about 10 more pass for row 0
 and the frame events, so with no large flush at that frame end it is free for
 f <= 31. Beside a flush of 250 records the emitter's reads fall among row 0's
 accumulations at two cycles each, and the bound is f <= 29 (design review
-finding CR-6). The run with 47 folds still stalls the link (run R16: 23 pix
-cycles with 24 runs in row 0). With no flush beside it, about 100 cycles of
+finding CR-6). The run with 47 folds still stalls the link, 23 pix cycles
+with 24 runs in row 0. With no flush beside it, about 100 cycles of
 buffering, a FIFO of 64 beats, would absorb it. Beside a 250-record flush the
-same run stalls 43 pix cycles at 32 beats and would need about 75 beats, a
-FIFO of 128 (design review finding CR-8).
+same run stalls 29 pix cycles at 32 beats (the review's model gave 43 and
+about 75 beats, a FIFO of 128, design review finding CR-8).
 
 .. table:: Densest patterns free of link backpressure with the FIFO of 32 beats
 
@@ -1492,11 +1502,13 @@ R14, within the bound without a condition on the last row (review model 969).
 
 Behind the run with 47 folds in row 255, the frame end waits for its unions
 (about 95 cycles), so the flush of 250 records takes about 972 - 23 + 95 =
-1,044 cycles (model 1,038; 1.0: 1,256), within the bound. At a series end
-the frame end waits for the fold queue as in 1.0, and the folds drain at
-three cycles each. The same run before a series end gives about 1,044 + 3 x
-24 = 1,116 cycles (model 1,114) and stays outside the bound, while a bar over
-24 runs before a series end gives about 1,042 (model) and lies inside it.
+1,044 cycles (model 1,038; measured 1,047 with 24 runs in row 0; 1.0: 1,256),
+within the bound. At a series end the frame end waits for the fold queue as
+in 1.0, and the folds drain at three cycles each. The same run before a
+series end gives about 1,044 + 3 x 24 = 1,116 cycles (model 1,114; measured
+1,125) and stays outside the bound, and the first rows of the next series
+then stall the link 68 pix cycles. A bar over 24 runs before a series end
+gives about 1,042 (model) and lies inside the bound.
 
 State added
 -----------
