@@ -9,10 +9,11 @@ instance has its own pixel and spot ports and resets, while core_clk from the
 chip spine, scan_clk and the test controls reach all four. The ports and their
 behaviour are given in the interface specification.
 
-This document goes with releases 1.0 and 1.1 of the block. Release 1.1
-(commit c3e887d) is a functional ECO on the routed 1.0 block with the same
-pins and outline, so the top places it where 1.0 stood; its views and what
-changes for the top are under `Release 1.1`_. The sections before that one
+This document goes with releases 1.0 and 1.2 of the block. Release 1.2
+(commit ebc9543) is a functional ECO on the routed 1.0 block with the same
+pins and outline, so the top places it where 1.0 stood; it replaces release
+1.1 (commit c3e887d) and keeps its change. Its views and what changes for
+the top are under `Release 1.2`_. The sections before that one
 give release 1.0 (commit c51632c), and every figure in them comes from run
 R14, 1.0's release run: the whole
 sign-off from a clean checkout of that commit, ending SIGNOFF PASS, with the
@@ -291,17 +292,16 @@ core_clk against pix_clk and tx_clk (run R25).
   top's trees, built from the same cells, scale with them (ratios within
   2.0%).
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 (commit c3e887d) changes the fold and frame-end logic and doubles
+Release 1.2 (commit ebc9543) changes the fold and frame-end logic, doubles
 the input FIFO to 32 beats (specification, section "Change for release
-1.1"), as a functional ECO on the routed 1.0 block. Its figures come from
-run R21, its release run, and run R22, the same command at commit 2ad90aa
-beside the locked limits, which built the same layout and gave the same
-figures; a figure found only in R22's reports names R22. The ports, their
+1.1") and takes a frame header with the end of a held frame in the parser
+(section "Change for release 1.2"), as a functional ECO on the routed 1.0
+block. Its figures come from run R26, its release run. The ports, their
 behaviour and their budgets are those of 1.0, except that the interface
-specification states the link bounds of 1.1.
+specification states the link bounds of the ECO.
 
 What stays as in 1.0
 --------------------
@@ -309,17 +309,17 @@ What stays as in 1.0
 The outline (2,788.32 x 1,742.58 um), every pin with its layer, rectangle
 and edge, the pin order, the supply pins on TopMetal1 and the free
 TopMetal2 are those of 1.0: the sign-off's frozen check found no change to
-ports, pins, pin order or outline (R21, R22), and ``make abstract-check``
-holds the 1.1 abstract to the routed 1.0 block's pins and outline (R22:
-159 pins). The allowed orientations, the power connection, the resets and
-the test sequence are as described above. The macros, the power grid, the
-clock trees' 1.0 buffers and every 1.0 cell that the ECO kept stand where
-they were; the ECO added 32,258 cells and removed 19,356 (R21).
+ports, pins, pin order or outline, and ``make abstract-check`` holds the 1.2
+abstract to the routed 1.0 block's pins and outline. The allowed
+orientations, the power connection, the resets and the test sequence are as
+described above. The macros, the power grid, the clock trees' 1.0 buffers
+and every 1.0 cell that the ECO kept stand where they were; the ECO added
+31,407 cells and removed 18,296.
 
-Views of release 1.1
+Views of release 1.2
 --------------------
 
-``make eco-views`` builds the views of release 1.1 from the ECO layout into
+``make eco-views`` builds the views of release 1.2 from the ECO layout into
 ``build/dace_spf_eco/views``, by the same recipes as 1.0's and with the same
 file names: dace_spf.gds, dace_spf.lef, the four timing models
 dace_spf_func_slow.lib, dace_spf_func_fast.lib, dace_spf_shift_slow.lib and
@@ -329,7 +329,7 @@ keep 1.0's names, so the top keeps the views of the two releases in separate
 folders and reads one release's set. ``make`` builds 1.0 in
 ``build/dace_spf`` first, since the ECO starts from its routed database.
 
-.. table:: Make targets of release 1.1
+.. table:: Make targets of release 1.2
 
    ========================  ===================================================================================
    target                    what it makes
@@ -347,115 +347,119 @@ folders and reads one release's set. ``make`` builds 1.0 in
 Timing at the ports
 -------------------
 
-.. table:: Worst port slacks with the 1.1 hand-off SDC and with the project's constraints (run R22)
+.. table:: Worst port slacks with the 1.2 hand-off SDC and with the project's constraints (run R26)
 
    =====  ======  ============  =========  =========  =============  =========  =========
    mode   corner  setup port    hand-off   project    hold port      hand-off   project
    =====  ======  ============  =========  =========  =============  =========  =========
-   func   slow    spot_ready    2.388 ns   2.388 ns   pix_data[56]   0.255 ns   0.255 ns
-   func   fast    spot_ready    3.667 ns   3.667 ns   pix_data[56]   0.074 ns   0.073 ns
-   shift  slow    scan_out[5]   24.562 ns  24.562 ns  scan_in[1]     0.289 ns   0.288 ns
-   shift  fast    scan_out[5]   25.879 ns  25.882 ns  scan_in[1]     0.099 ns   0.101 ns
+   func   slow    spot_ready    2.384 ns   2.384 ns   pix_data[56]   0.197 ns   0.197 ns
+   func   fast    spot_ready    3.665 ns   3.665 ns   pix_data[56]   0.045 ns   0.048 ns
+   shift  slow    scan_out[5]   24.531 ns  24.531 ns  scan_in[1]     0.262 ns   0.262 ns
+   shift  fast    scan_out[5]   25.869 ns  25.871 ns  scan_in[1]     0.089 ns   0.091 ns
    =====  ======  ============  =========  =========  =============  =========  =========
 
-The largest difference over the 1,240 port slacks was 2.4 ps (shift, fast).
-``make models-check`` timed every port of each 1.1 model on four instances
+The largest difference over the 1,240 port slacks was 2.8 ps (func, fast).
+``make models-check`` timed every port of each 1.2 model on four instances
 (1,056 checks in func, 128 in shift, both corners), and the models were
 written one mode and corner a session, as 1.0's. The worst func setup
 slacks at the ports equal 1.0's (spot_ready); the worst func hold at a port
-is 0.074 ns at the fast corner against 1.0's 0.036 ns.
+is 0.045 ns at the fast corner against 1.0's 0.036 ns.
 
-Clocks of release 1.1
+Clocks of release 1.2
 ---------------------
 
-.. table:: Insertion delay of the register trees of release 1.1 (run R22, clock report)
+.. table:: Insertion delay of the register trees of release 1.2 (run R26, clock report)
 
    ==========  ======  ====================  =======  ======
    clock       corner  min to max            mean     skew
    ==========  ======  ====================  =======  ======
-   core_clk    slow    2.557 to 2.812 ns     2.657    0.255
-   core_clk    fast    1.085 to 1.208 ns     1.147    0.122
-   pix_clk     slow    1.925 to 2.100 ns     2.037    0.175
-   pix_clk     fast    0.809 to 0.883 ns     0.861    0.075
-   tx_clk      slow    1.931 to 1.936 ns     1.933    0.004
-   tx_clk      fast    0.818 to 0.820 ns     0.820    0.002
+   core_clk    slow    2.560 to 2.851 ns     2.658    0.291
+   core_clk    fast    1.096 to 1.235 ns     1.147    0.140
+   pix_clk     slow    1.862 to 2.064 ns     2.009    0.202
+   pix_clk     fast    0.788 to 0.873 ns     0.848    0.085
+   tx_clk      slow    1.932 to 1.936 ns     1.934    0.004
+   tx_clk      fast    0.819 to 0.821 ns     0.820    0.002
    ==========  ======  ====================  =======  ======
 
 The trees stay inside the slow-corner windows of 2.4 to 3.0 ns (core_clk)
 and 1.6 to 2.2 ns (pix_clk, tx_clk), so a top balanced to 1.0's windows
-needs no change. The means moved by +0.044 ns (core_clk) and +0.054 ns
+needs no change. The means moved by +0.045 ns (core_clk) and +0.026 ns
 (pix_clk) against 1.0; pix_clk now has 2,113 register sinks against 1,069,
 the input FIFO's new storage hanging on 16 new clock gates, and its skew
-rose from 0.047 to 0.175 ns. The fast-to-slow ratios of the means are 0.432,
+rose from 0.047 to 0.202 ns. The fast-to-slow ratios of the means are 0.432,
 0.422 and 0.424, within 2.2% of each other. The twelve macro clock pins of
-core_clk are tapped at 2.260 to 2.414 ns (slow) and 0.970 to 1.053 ns (fast).
+core_clk are tapped at 2.275 to 2.412 ns (slow) and 0.977 to 1.053 ns
+(fast), so core_clk's skew with the macro pins is 0.576 ns at the slow
+corner, within its 0.6 ns.
 
-.. table:: Insertion delay of scan_clk in shift mode, release 1.1 (run R22, the ECO's final report)
+.. table:: Insertion delay of scan_clk in shift mode, release 1.2 (run R26, the ECO's final report)
 
    ==============  ====================  ====================
    tree            slow                  fast
    ==============  ====================  ====================
-   core_clk tree   4.233 to 4.488 ns     1.777 to 1.899 ns
-   pix_clk tree    3.989 to 4.164 ns     1.730 to 1.805 ns
-   tx_clk tree     4.480 to 4.484 ns     1.874 to 1.876 ns
+   core_clk tree   4.241 to 4.532 ns     1.787 to 1.926 ns
+   pix_clk tree    3.917 to 4.119 ns     1.700 to 1.785 ns
+   tx_clk tree     4.489 to 4.493 ns     1.877 to 1.879 ns
    ==============  ====================  ====================
 
-Scan chains of release 1.1
+Scan chains of release 1.2
 --------------------------
 
 The ECO swapped its new flops to scan flops and stitched each into the
-chain of its clock domain after the nearest flop of that domain, so the chains are longer and less even
-than 1.0's. Each chain stays in one domain and no chain
-inverts.
+chain of its clock domain after the nearest flop of that domain, so the
+chains are longer and less even than 1.0's. Each chain stays in one domain
+and no chain inverts.
 
-.. table:: Scan chains of release 1.1 (run R22, scan chain view)
+.. table:: Scan chains of release 1.2 (run R26, scan chain view)
 
    =====  ========  =====  ==========
    chain  domain    flops  1.0 flops
    =====  ========  =====  ==========
-   0      core_clk  1,783  1,771
-   1      core_clk  1,784  1,772
-   2      core_clk  1,794  1,772
-   3      core_clk  1,976  1,771
-   4      core_clk  2,214  1,772
-   5      core_clk  2,102  1,772
+   0      core_clk  1,784  1,771
+   1      core_clk  1,783  1,772
+   2      core_clk  1,795  1,772
+   3      core_clk  1,963  1,771
+   4      core_clk  2,209  1,772
+   5      core_clk  2,120  1,772
    6      pix_clk   2,113  1,069
    7      tx_clk    88     88
    =====  ========  =====  ==========
 
-A full load takes 2,214 scan_clk cycles, 88.6 us at 25 MHz (1.0: 1,772 and
-70.9 us). The test pattern files of the top must be made from the 1.1 chain
-view; 1.0's chains do not fit the 1.1 layout. ``make eco-own-checks`` runs
-two rounds of 4,492 shifts through every chain of the routed 1.1 netlist
-(R22).
+A full load takes 2,209 scan_clk cycles, 88.4 us at 25 MHz (1.0: 1,772 and
+70.9 us). The test pattern files of the top must be made from the 1.2 chain
+view; the chains of 1.0 and 1.1 do not fit the 1.2 layout. ``make
+eco-own-checks`` runs two rounds of 4,482 shifts through every chain of the
+routed 1.2 netlist.
 
-Power of release 1.1
+Power of release 1.2
 --------------------
 
 At the typical corner with the workload run's activity, one instance takes
-38.663 mW (sign-off, R21 and R22), of which 12.975 mW are in the clocks,
-30.850 mW are internal, 7.791 mW are switching and 0.022 mW are leakage
-(R22), against 36.4 mW in 1.0. Fed over its TopMetal1 pins, the block's own
-static drop is 0.107% of the supply on the worse rail (1.285 mV, R22), so
-the top's grid must keep its drop at each instance's pins within 2.89%.
+38.728 mW (sign-off), of which 12.992 mW are in the clocks,
+against 36.4 mW in 1.0. Fed over its TopMetal1 pins, the block's own static
+drop is 0.110% of the supply on the worse rail (1.319 mV), so the top's grid
+must keep its drop at each instance's pins within 2.89%.
 
-Limits of release 1.1
+Limits of release 1.2
 =====================
 
-* Link backpressure. Release 1.1 keeps pix_ready high at the full link rate
+Each stall and flush figure below is the largest over 25 phases of core_clk
+against pix_clk and tx_clk (run R25).
+
+* Link backpressure. Release 1.2 keeps pix_ready high at the full link rate
   for the union patterns within its bounds (specification, section "Input
   FIFO of 32 beats": pairs of rows and pairs beside a 250-record flush up to
   24 runs, three zones up to 19 runs a row, 16 beside a flush, a bar over up
   to 24 runs ending a frame, a run in row 255 with up to 31 folds, 29 beside
-  a flush). The beyond-bounds scenes of 1.0 no longer stall (R21, R22). A run
-  in row 255 uniting 24 roots of row 254 with 24 of the previous frame's row
-  255 (47 folds) still stalls pix_ready 23 pix cycles with 24 runs in row 0
-  (run R16) and about 43 beside a 250-record flush (review model), with no
-  beat or record lost. The pixel receiver must honour pix_ready at all
-  times, as for 1.0.
+  a flush). The beyond-bounds scenes of 1.0 do not stall. A run in row 255
+  uniting 24 roots of row 254 with 24 of the previous frame's row 255 (47
+  folds) still stalls pix_ready 23 pix cycles with 24 runs in row 0 and 29
+  beside a 250-record flush, with no beat or record lost. The pixel receiver
+  must honour pix_ready at all times, as for 1.0.
 * Flushes. Every bounded flush of the bench's beyond-bounds scenes ends
-  within 1,100 core cycles, the longest 1,044 for the 47-fold run in row 255
-  (R22). Before a series end the same run gives a flush of about 1,116
-  cycles (review model), outside the bound.
+  within 1,100 core cycles, the longest 1,047 for the 47-fold run in row 255
+  beside 24 runs in row 0. Before a series end the same run gives a flush
+  of 1,125 cycles, outside the bound, and the first rows of the next series
+  stall pix_ready 68 pix cycles.
 * Fast-corner insertion delays, as for 1.0: the fast-corner delays lie
   below the slow-corner windows, with the ratios within 2.2%.

@@ -1553,38 +1553,36 @@ as goals. The cases of the design review of the change are the scenes of a
 third run, ``fold_order``, which checks every record and piece. Every 1.0
 case passes unchanged.
 
-Results of release 1.1
-----------------------
+Results
+-------
 
-On the patched RTL (run R17, commit 155d444) every bench run passed, the
-beyond-bounds windows saw no link stall cycle (the pairs beside the
-250-record flush, the three zones of 14 runs and the bar over 24 runs ending
-a frame), and the longest bounded flush of the beyond-bounds scenes was
-1,044 core cycles, the 47-fold run in row 255, as `Flush bound of release
-1.1`_ derives (about 1,044). The workload, dense and overflow runs gave 0
-and 916, 0, and 66, as in 1.0. Lines and branches were covered at 99.655%
-and 99.123%, and the mutant draw caught 26 of 30, the four survivors being
-those of 1.0.
+On the patched RTL of release 1.1 (run R17, commit 155d444) every bench run
+passed, the beyond-bounds windows saw no link stall cycle (the pairs beside
+the 250-record flush, the three zones of 14 runs and the bar over 24 runs
+ending a frame), and the longest bounded flush of the beyond-bounds scenes
+was 1,044 core cycles, the 47-fold run in row 255, as `Flush bound of
+release 1.1`_ derives (about 1,044). The workload, dense and overflow runs
+gave 0 and 916, 0, and 66, as in 1.0. Lines and branches were covered at
+99.655% and 99.123%, and the mutant draw caught 26 of 30, the four survivors
+being those of 1.0. Over 25 clock phases the beyond-bounds windows stay at 0
+stall cycles on the RTL of release 1.2 (run R25).
 
-The release run R21 (commit c3e887d) ran the same bench on the patched RTL
-and on its netlists within the whole sign-off of release 1.1,
-which ended SIGNOFF PASS. Both goals held: no link stall in the
-beyond-bounds windows (goal at most 0) and every bounded flush of those
-scenes within 1,100 cycles. The figures it recorded are 0 stall cycles and a
-flush of 990 cycles for the first scene that prints one (the pairs beside
-the flush), with 0 stall cycles in the workload and dense runs, 916 cycles
-for the workload run's longest flush and 66 in the overflow run. On the ECO
-layout the worst setup slack was +0.083 ns (func, slow corner, the
-accumulator's forwarding path into the moment write register, which the
-ECO rebuilt in part) and the worst hold slack
-+0.064 ns (func, fast corner, the pixel port into the input FIFO). The
-synthesis of the patched copy has 53,137 cells, the sign-off's count
-without the macros.
+The release run of release 1.2, R26 (commit ebc9543), ran the bench of the
+patched copy on the RTL and on its netlists within the whole sign-off of the
+ECO's configuration, which ended SIGNOFF PASS. Both goals held: no link
+stall in the beyond-bounds windows (goal at most 0) and every bounded flush
+of those scenes within 1,100 cycles, the longest 1,044. On the ECO
+layout the worst setup slack was +0.344 ns (func, slow corner, the run
+extractor's foreground register into its payload register) and the worst
+hold slack +0.039 ns (func, fast corner, the pixel port into the input
+FIFO). The synthesis of the patched copy has 53,217 cells, the sign-off's
+count without the macros.
 
 What the change leaves. The run with 47 folds stays outside the link bounds
-above and stalls the link (23 pix cycles in run R16 with 24 runs in row 0),
-and before a series end its flush stays outside the bound (about 1,116
-cycles in the review's model). Both are open items of release 1.1.
+above and stalls the link (23 pix cycles with 24 runs in row 0, 29 beside a
+250-record flush), and before a series end its flush stays outside the bound
+(1,125 cycles, with 68 stall cycles in the first rows of the next series),
+the largest figures over 25 clock phases (R25). Both are open items.
 
 Change for release 1.2
 ======================

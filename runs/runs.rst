@@ -36,6 +36,7 @@ column.
    `R23 <r23_eco_1_2.rst>`_                    287d540  ECO 1.2, cut at DRC   +0.435    0.000     +0.032     n/a       0      n/a
    `R24 <r24_header_reset_case.rst>`_          0f53030  testbench             n/a       n/a       n/a        n/a       n/a    n/a
    `R25 <r25_clock_phases.rst>`_               4cba39d  testbench, phases     n/a       n/a       n/a        n/a       n/a    n/a
+   `R26 <r26_release_1_2.rst>`_                ebc9543  SIGNOFF PASS, 1.2     +0.435    0.000     +0.032     n/a       0      2,816,202
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's, R10's, R15's and R16's (the input FIFO of 32 beats) are areas at
@@ -47,9 +48,9 @@ corner, both modes). DRC is the router's count; the kit's deck runs in the
 sign-off. ``runs/signoff.csv`` holds the figures that R14's sign-off run, the
 release run of release 1.0, wrote with ``--record``; R12's and R13's runs
 wrote the same figures. Before them the file held R07's figures, which R08
-wrote again unchanged. The rows of ``dace_spf_eco`` are those that R21, the
-release run of release 1.1, wrote; R22 wrote them again unchanged, and
-the ``dace_spf`` rows too. R21's and R22's slack and DRC columns are the
+wrote again unchanged. The rows of ``dace_spf_eco`` are those that R26, the
+release run of release 1.2, wrote; R21 and R22 had written those of 1.1,
+and all three wrote the ``dace_spf`` rows unchanged. R21's and R22's slack and DRC columns are the
 ECO's own figures (finish stage); both configurations' sign-off figures are in
 their records.
 

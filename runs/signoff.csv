@@ -22,16 +22,16 @@ dace_spf_eco,bench_dense_link_stall_cycles,0
 dace_spf_eco,bench_flush_cycles,916
 dace_spf_eco,bench_link_stall_cycles,0
 dace_spf_eco,bench_overflow_link_stall_cycles,66
-dace_spf_eco,cell_area_um2,1.43452e+06
+dace_spf_eco,cell_area_um2,1.43842e+06
 dace_spf_eco,core_area_um2,4.66396e+06
 dace_spf_eco,die_area_um2,4.85887e+06
-dace_spf_eco,excepted_endpoints,6710
+dace_spf_eco,excepted_endpoints,6712
 dace_spf_eco,exceptions,28
-dace_spf_eco,hold_slack_ns,0.06448
+dace_spf_eco,hold_slack_ns,0.03853
 dace_spf_eco,max_delays_ns,72.695
 dace_spf_eco,period_ns,8.695
-dace_spf_eco,power_mw,38.6627
-dace_spf_eco,setup_slack_ns,0.083257
-dace_spf_eco,synth_cells,53137
-dace_spf_eco,timed_endpoints,58873
-dace_spf_eco,wire_length_um,4.89265e+06
+dace_spf_eco,power_mw,38.7281
+dace_spf_eco,setup_slack_ns,0.344047
+dace_spf_eco,synth_cells,53217
+dace_spf_eco,timed_endpoints,58875
+dace_spf_eco,wire_length_um,4.88081e+06

@@ -13,117 +13,105 @@ packer on the east.
 
 ## Releases
 
-**Release 1.1 is the current release: commit c3e887d, signed off.** It is a
-functional ECO on the routed layout of release 1.0 that removes the link
-stalls of the union bursts beyond the 1.0 bounds that 1.0's beyond-bounds
-scenes show, and brings their last-row flushes within the flush bound, with
-the pins and outline of 1.0, so the chip top
-places it where 1.0 stood. Its release run, R21, ran
-`make signoff SIGNOFF_FLAGS=--record` in one command from a clean checkout of
-that commit: both sign-off configurations ended **SIGNOFF PASS** (1.0: 28
-passed, 1.1: 29 passed), and the 21 own checks on the 1.0 layout and the 17
-on the ECO layout passed ([record](runs/r21_release_1_1.rst)). That run's
-lock group was not applicable, since the clean checkout lay without the
-locked limits beside it. Run R22 then ran the same command from a clean
-checkout of commit 2ad90aa (records and documents changed, the same inputs)
-beside the locked limits: both configurations ended **SIGNOFF PASS** with
-the lock group passing (1.0: 29 passed, 1.1: 30 passed), every own check
-passed, and it wrote R21's figures again
-([record](runs/r22_release_lock.rst)). The 1.1 figures below are R21's and
-R22's, and the 1.1 views are described in the integration notes.
+**Release 1.2 is the current release: commit ebc9543, signed off.** It is a
+functional ECO on the routed layout of release 1.0, with the pins and
+outline of 1.0, so the chip top places it where 1.0 stood. It carries the
+change of release 1.1, a four-place piece queue with a frame end that passes
+the queued folds and an input FIFO of 32 beats, which removes the link
+stalls and the long last-row flushes of 1.0's beyond-bounds scenes
+(specification, section "Change for release 1.1"). It also mends the
+parser, which in 1.0 and 1.1 lost the abort, the series end and the held
+frame's open spots when a pix reset came just after a frame header that
+followed a held frame (specification, section "Change for release 1.2").
+Its release run, R26, ran `make signoff SIGNOFF_FLAGS=--record` in one
+command from a clean checkout of that commit beside the locked limits: both
+sign-off configurations ended **SIGNOFF PASS** (1.0: 29 passed, 1.2: 30
+passed, the lock group included), and every own check passed on both
+layouts ([record](runs/r26_release_1_2.rst)).
+
+**Release 1.1 is commit c3e887d** (release runs R21 and R22). Release 1.2
+replaces it and keeps its change; 1.1 keeps the parser fault.
 
 **Release 1.0 is commit c51632c**, signed off by its release run R14
-([record](runs/r14_release.rst)). It stays frozen and is built beside 1.1:
-its RTL, testbench and bench cases are locked, and its flow scripts and
-constraints stay as they are, so `make` rebuilds the 1.0 database byte for
-byte as R14 built it, in `build/dace_spf`, and then the ECO on it, in
-`build/dace_spf_eco`. R21 built both in one command, and its 1.0 figures
-equal R14's. Commits after c51632c that are not part of the ECO add the
-beyond-bounds case (a listed miss that reproduces 1.0's two functional
-misses), records and documents, and change no input of the 1.0 layout.
+([record](runs/r14_release.rst)). It stays frozen and is built beside the
+ECO: its RTL, testbench and bench cases are locked, and its flow scripts and
+constraints stay as they are, so `make` rebuilds the 1.0 database as R14
+built it, in `build/dace_spf`, and then the ECO on it, in
+`build/dace_spf_eco`. R26 built both, and its 1.0 figures equal R14's.
 
-How release 1.1 came about. The change has two parts: a four-place piece
-queue with a frame end that passes the queued folds, and an input FIFO of 32
-beats (specification, section "Change for release 1.1"). Both parts were
-specified and reviewed before their RTL (design review, findings CR-1 to
-CR-10), and their RTL and testbench changes are the patches in `eco/`, which
-the build applies to a copy of the frozen sources in
-`build/dace_spf_eco/src`. On that copy the function groups of the release 1.1
-sign-off configuration, `signoff/dace_spf_eco.toml`, pass (first in run R17,
-commit 155d444; mutants 26 of 30), and CI runs them on every landing. The ECO
-on the routed 1.0 database (`make eco`) runs in seven stages, each saving a
-database: the edit from the comparison of the two syntheses, a global
-placement of the new cells alone with every 1.0 cell fixed, the clock stage
-(new registers on tree leaves, new clock gates on branches tuned into the
-window), repairs on the placement and the global routes, detailed routing,
-the router's repair on extracted parasitics, and the finish with the
-outputs. Its routed netlist is proved equivalent to the patched copy's
-synthesis by the sign-off's equivalence check and to the patched RTL by
-`make eco-equivalence`. The earlier ECO runs are R18 (missed setup by
-4.451 ns), R19 and R20, whose layout R21 rebuilt unchanged from the release
-commit ([runs/](runs/runs.rst)).
+The ECO's RTL and testbench changes are the patches in `eco/`, which the
+build applies to a copy of the frozen sources in `build/dace_spf_eco/src`:
+`10_fold_frame_end` and `11_input_fifo` (release 1.1), `12_header_taken`
+(release 1.2), and the testbench patches `20_bench_figures`,
+`30_piece_order` and `31_outcome_forms`. On that copy the function groups of
+the ECO's sign-off configuration, `signoff/dace_spf_eco.toml`, pass on
+every CI run, and CI shows that the header_reset case fails on a copy
+without `12_header_taken`. The ECO on the routed 1.0 database (`make eco`)
+runs in seven stages, each saving a database: the edit from the comparison
+of the two syntheses, a global placement of the new cells alone with every
+1.0 cell fixed, the clock stage (new registers on tree leaves, new clock
+gates on branches tuned into the window), repairs on the placement and the
+global routes, detailed routing, the router's repair on extracted
+parasitics, and the finish with the outputs. Its routed netlist is proved
+equivalent to the patched copy's synthesis by the sign-off's equivalence
+check and to the patched RTL by `make eco-equivalence`. Every ECO script in
+the tree serves the 1.2 layout; the earlier ECO runs are R18 to R22, and R23
+is the first run of the 1.2 ECO ([runs/](runs/runs.rst)).
 
-Three items of 1.1 stay open (`signoff/pending`, under "What is closed
-and what is open"). A run in row 255 with 47 folds, outside the 1.1 link
-bounds, still stalls the link (23 pix cycles, R16). Of the ECO itself, the changed logic meets timing only after the
-repairs (-2.805 ns after buffering alone at the slow corner, against the aim
-of about 5% of the period, R20), and the edit is larger than the change
-needs (19,356 cells of 1.0 replaced, mostly for endpoints that a weakness of
-the comparison's satisfiability search counts as changed).
+Release 1.2 carries four open items (`signoff/pending`, listed under "What
+is closed and what is open"). The 47-fold run in row 255, outside the link
+bounds, still stalls the link and lengthens a flush before a series end
+beyond its bound. The changed logic meets timing only after the repairs, the
+edit is larger than the change needs, and the fast-corner insertion delays
+lie below the slow-corner windows, as in 1.0.
 
-![routed dace_spf, release 1.1](doc/images/dace_spf_eco.png)
+![routed dace_spf, release 1.2](doc/images/dace_spf_eco.png)
 
-The routed block of release 1.1 (run R21), drawn by `make eco`: the 1.0
+The routed block of release 1.2 (run R26), drawn by `make eco`: the 1.0
 layout with the ECO's cells in place. Run-list banks on the north and south
 edges, the parent-table copies and two moment macros in the centre, each
 pair 2.52 um apart, the pixel port on the west and the spot port on the
 east.
 
-## Release 1.1: targets and results
+## Release 1.2: targets and results
 
-The figures come from run R21 at commit c3e887d and its repeat R22 at
-commit 2ad90aa, which built the same layout and gave the same figures
-(above); where a figure is only in R22's reports, the row names R22. Timing figures
-marked "flow" are the ECO's own after extraction; the sign-off's slack check,
-with its own extraction, passed in both modes at every corner. The goals of
-the 1.1 configuration are the figures that the patched bench prints in its
-beyond-bounds scenes.
+The figures come from run R26 at commit ebc9543; stall and flush figures
+outside the bench's runs are the largest over 25 clock phases (R25), and
+the pix-reset case is R24's. Timing figures marked "flow" are the ECO's own
+after extraction; the sign-off's slack check, with its own extraction,
+passed in both modes at every corner. The goals of the ECO's configuration
+are the figures that the patched bench prints in its beyond-bounds scenes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.083 ns (sign-off, func, slow: u_accumulator.forward_hit to write_main[78]), +0.469 ns (flow) | R21 | met |
-| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.064 ns (sign-off, func, fast: pix_data[17] into the pixel FIFO), +0.035 ns (flow) | R21 | met |
-| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.557 to 2.812 ns; 1.925 to 2.100 ns; 1.931 to 1.936 ns | R21 (clock report) | met |
-| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.085 to 1.208, 0.809 to 0.883, 0.818 to 0.820 ns; ratio rule passed | R21 (clock report) | ratio met, absolute window open by design |
-| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.255 (0.552 with the macro pins), 0.175, 0.004 ns at slow | R22 (clock report) | met |
-| hold buffers | under 8% of standard-cell area, by cause at each corner | 1.38% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R21 (hold report) | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0), and in the workload and dense runs; the 47-fold run in row 255 stalls 23 pix cycles (R16) | bench of the patched copy, R21 | goal met; met inside the 1.1 bounds, the 47-fold run open (eco_fold_run_stall) |
-| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (the 47-fold run in row 255; goal at most 1,100; 990 recorded for the first scene, the pairs beside the flush); 916 in the workload run | bench of the patched copy, R22 (R21: goal met) | met, goal met |
-| frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 32,258 cells added, 19,356 removed, 0 resized, 0 moved, 69,638 nets rerouted | R21 ([frozen]) | met |
-| outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R21 (goals) | met |
-| utilization | 53% at the start | 53.0% at the 1.0 floorplan, 60.3% at the end of the ECO | R21 (utilization) | met |
-| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules with the macros' own layout find no marker | R21, R22 | met |
-| static IR drop | 3% per rail | 0.107% on the worse rail (1.285 mV), fed over the block's TopMetal1 pins | R22 | met at block level |
-| power | no limit, reported | 38.663 mW, 12.975 mW of it in the clocks, at the typical corner with the workload's activity (1.0: 36.4 mW) | R21, R22 | reported |
-| size | about 31,000 cells, ten SRAMs | 53,137 cells in the synthesis of the patched copy (sign-off's count, 13,854 registers), ten SRAMs | R21, R22 | within the 62,000-cell limit, over the first estimate as 1.0 |
+| core_clk, pix_clk, tx_clk | 8.695, 16.0, 8.0 ns, setup at slow with 5% OCV and 3% uncertainty | worst setup slack +0.344 ns (sign-off, func, slow: u_extractor.beat_foreground[1] to in_payload[24]), +0.435 ns (flow) | R26 | met |
+| hold | slow and fast corners, both modes, 50 ps uncertainty | worst hold slack +0.039 ns (sign-off, func, fast: pix_data[56] into the pixel FIFO), +0.032 ns (flow) | R26 | met |
+| insertion delay, slow corner | core_clk 2.4 to 3.0 ns; pix_clk, tx_clk 1.6 to 2.2 ns | 2.560 to 2.851 ns; 1.862 to 2.064 ns; 1.932 to 1.936 ns | R26 (clock report) | met |
+| insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.096 to 1.235, 0.788 to 0.873, 0.819 to 0.821 ns; ratios agree within 2.2% | R26 (clock report) | ratio met, absolute window open by design |
+| skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.291 (0.576 with the macro pins), 0.202, 0.004 ns at slow | R26 (clock report) | met |
+| hold buffers | under 8% of standard-cell area, by cause at each corner | 1.43% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R26 (hold report) | met |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0) at every one of 25 clock phases, and in the workload and dense runs; the 47-fold run in row 255 stalls 23 pix cycles, 29 beside a 250-record flush | bench of the patched copy, R26; R25 | goal met; met inside the 1.2 bounds, the 47-fold run open (eco_fold_run_stall) |
+| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (goal at most 1,100), 1,047 over 25 phases; 916 in the workload run; the 47-fold run before a series end 1,125 | bench of the patched copy, R26; R25 | met inside the bounds, the series end of the 47-fold run open |
+| pix reset after a held frame's header | abort or series end sent, held spots sent before the series' last trailer | 0 of 10 scenes of header_reset fail (2 of 10 without the change) | R24, bench of R26 | met |
+| frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 31,407 cells added, 18,296 removed, 0 resized, 0 moved, 67,356 nets rerouted | R26 ([frozen]) | met |
+| outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R26 (goals) | met |
+| utilization | 53% at the start | 53.0% at the 1.0 floorplan, 60.4% at the end of the ECO | R26 (utilization) | met |
+| DRC, LVS | kit decks, no waiver | every part of the kit's deck ended with no failing rule; LVS passes; the kit's well rules with the macros' own layout find no marker | R26 | met |
+| static IR drop | 3% per rail | 0.110% on the worse rail (1.319 mV), fed over the block's TopMetal1 pins | R26 | met at block level |
+| power | no limit, reported | 38.728 mW, 12.992 mW of it in the clocks, at the typical corner with the workload's activity (1.0: 36.4 mW) | R26 | reported |
+| size | about 31,000 cells, ten SRAMs | 53,217 cells in the synthesis of the patched copy (sign-off's count, 13,855 registers), ten SRAMs | R26 | within the 62,000-cell limit, over the first estimate as 1.0 |
 
 Hold buffers of the ECO layout by cause and corner, from the hold report of
-R21 (shares of the standard-cell area, 1,434,519 um2). A buffer is needed at a
-corner when the worst hold path through it, in either mode, would miss there
-without its delay; the rest is margin that the repairs added. Only about 170
-of the 1,544 are needed at either corner, most of them at macro pins as in
-1.0 (164 at slow and 173 at fast in R14). The domain-boundary and scan
-share rose from 1.0's 140 buffers to 887, all but one margin, most of them
-before scan inputs of the flops that the ECO stitched anew; R22's record
-gives where they sit and a cause that the stage reports suggest, which no
-run has confirmed.
+R26 (shares of the standard-cell area, 1,438,420 um2). A buffer is needed at
+a corner when the worst hold path through it, in either mode, would miss
+there without its delay; the rest is margin that the repairs added.
 
 | cause | in the layout | needed at slow | needed at fast | margin alone |
 |---|---|---|---|---|
-| domain boundaries and scan | 887, 0.87% | 0 | 1, 0.00% | 886, 0.87% |
-| macro pins | 509, 0.44% | 162, 0.18% | 168, 0.19% | 334, 0.24% |
-| ordinary paths | 148, 0.08% | 0 | 3, 0.00% | 145, 0.07% |
-| total | 1,544, 1.38% | 162, 0.18% | 172, 0.19% | 1,365, 1.19% |
+| domain boundaries and scan | 1,001, 0.93% | 1, 0.00% | 1, 0.00% | 1,000, 0.93% |
+| macro pins | 505, 0.43% | 161, 0.18% | 169, 0.19% | 328, 0.24% |
+| ordinary paths | 126, 0.07% | 0 | 1, 0.00% | 125, 0.06% |
+| total | 1,632, 1.43% | 162, 0.18% | 171, 0.19% | 1,453, 1.23% |
 
 ![routed dace_spf, release 1.0](doc/images/dace_spf.png)
 
@@ -160,7 +148,7 @@ below, and those that the sign-off's checks do not judge stand in
 | skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.219 (0.486 with the macro pins), 0.047, 0.005 ns at slow | R14 (clock report) | met |
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R14 (hold report) | met |
 | port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R14 | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds; 66 in the overflow run, all while pix_ready is low around its pix resets | bench, R14 | met inside the bounds; beyond them open, see below |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds, at the testbench's clock phase; 66 in the overflow run, all while pix_ready is low around its pix resets; over 25 clock phases the pairs of 24 runs stall up to 5 pix cycles and a bar over 4 runs beside a 250-record flush up to 6 | bench, R14; R25 | open at two bounds and beyond them, see below |
 | flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run) | bench, R14 | met inside the bounds; beyond them open, see below |
 | outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,871 um2 | R14 (goals) | met |
 | starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R14 (utilization) | met |
@@ -184,54 +172,67 @@ delay; the rest is margin that the repair added.
 
 ## What is closed and what is open
 
-The state at commit c3e887d, the 1.1 release commit, with the figures of
-runs R21 and R22 (1.1) and R14 (1.0); later commits change records and
+The state at commit ebc9543, the 1.2 release commit, with the figures of
+runs R26 (both releases), R24 and R25; later commits change records and
 documents only.
 
-Release 1.1, closed: the change in the specification with its review
-(findings CR-1 to CR-10, each with its fix and test); the patches in `eco/`
-on a copy of the frozen sources, whose function groups pass (bench with the
-beyond-bounds scenes as runs of their own, coverage, mutants); the ECO as
-seven scripted stages on the routed 1.0 database, keeping every 1.0 cell,
-the macros, the power grid, the pins, the outline and the clock tree; its
-GDS and views with the pins and outline of 1.0; its own sign-off
-configuration with the [frozen] table and the two goals, both met (no link
-stall beyond the 1.0 bounds, every bounded flush within 1,100 cycles); the
-whole sign-off of both configurations and the own checks on both layouts in
-one command from a clean checkout (R21), and again with the lock read
-(R22). The 1.0 rows union_burst_stalls and last_row_flush of
-`signoff/pending` are met by 1.1 for the scenes of the beyond-bounds case.
+Release 1.2, closed: the parser takes the frame header that closes a held
+frame in the same cycle, so a pix reset can no longer withdraw it, with the
+case header_reset that fails without the change (R24); the change of 1.1
+with its review (findings CR-1 to CR-10, each with its fix and test); the
+patches in `eco/` on a copy of the frozen sources, whose function groups
+pass (bench with the beyond-bounds scenes as runs of their own, coverage,
+mutants); the ECO as seven scripted stages on the routed 1.0 database,
+keeping every 1.0 cell, the macros, the power grid, the pins, the outline
+and the clock tree; its GDS and views with the pins and outline of 1.0; its
+own sign-off configuration with the [frozen] table and the two goals, both
+met; the whole sign-off of both configurations and the own checks on both
+layouts in one command from a clean checkout beside the locked limits
+(R26). The beyond-bounds scenes of 1.0 see no stall at any of 25 clock
+phases (R25).
 
-Release 1.1, open: eco_fold_run_stall, eco_cone_structure and
-eco_edit_size (below), and insertion_fast_corner, carried from 1.0.
+Release 1.2, open, each a row of `signoff/pending` with its figure:
+
+- eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254
+  united with 24 of the previous frame's row 255), outside the link bounds
+  that the specification derives for 1.1, stalls the link 23 pix cycles
+  with 24 runs in row 0 and 29 beside a 250-record flush, and before a
+  series end its 250-record flush takes 1,125 cycles and the next series'
+  first rows stall 68 (largest over 25 clock phases, R25). Its unions hold
+  the resolver about 95 core cycles against the 58.9 that the 32-beat input
+  FIFO absorbs. The interface limits the pix_ready promise to patterns
+  within the bounds.
+- eco_cone_structure. After repair_design alone the changed logic's worst
+  slack is -2.236 ns at the slow corner, 26% of the period against about 5%,
+  on the flush queue head and the resolver's run count (R23); the repairs
+  close it.
+- eco_edit_size. The edit removes 18,296 cells of 1.0 and adds 31,407
+  (R23), largely for endpoints that the comparison's search wrongly counts
+  as changed (measured on 1.1's edit, R20).
+- insertion_fast_corner, carried from 1.0.
+
+Release 1.1 (commit c3e887d) keeps the parser fault that 1.2 mends
+(header_reset_abort).
 
 Release 1.0, closed: the whole RTL at full size with its reference model and
-self-checking testbench (nine runs, all passing, coverage over 90%, mutants
-over their limits); constraints for both modes; the flow from synthesis to
-GDS on the designed floorplan, with tie cells shared within derived fanout
-and distance bounds (R09); scan with eight single-domain chains; the clock
-trees in their windows; hand-off views that the top reads with open tools
-alone (plain constraints of both modes, timing models of func and shift at
-both corners, the abstract), each with a check; the project's own checks
-(scan shift simulation, four-state simulation, clock report, hold-buffer
-report by cause and corner, utilization, the kit's well rules with the
-macros' own layout, the saturation runs by accumulation and by fold, the
-hand-off checks), each seen to fail on a bad input.
-
-Union bursts: folds wait as label pairs in a fold queue of 24 entries and
-drain in the accumulator's free cycles, and a waiting emitter read takes
-about one macro cycle in four (R10, three attempts). The dense run holds the
-measured bounds to no link stall: pairs of a row of 24 runs and a bar,
-three zones of 13 runs and a bar in every row, a bar over 4 runs ending a
-frame, and pairs of 18 runs beside a flush of 250 records within 1,100
-cycles. Reset-domain crossings: a reset of one side of either FIFO now
-clears the far side at that side's own clock edges through a synchronized
-request and handshake, so no lone reset edge reaches the parser's
-configuration or the output register; the phases run asserts each reset
+self-checking testbench (nine runs, all passing at the testbench's clock
+phase, coverage over 90%, mutants over their limits); constraints for both
+modes; the flow from synthesis to GDS on the designed floorplan, with tie
+cells shared within derived fanout and distance bounds (R09); scan with
+eight single-domain chains; the clock trees in their windows; hand-off views
+that the top reads with open tools alone (plain constraints of both modes,
+timing models of func and shift at both corners, the abstract), each with a
+check; the project's own checks (scan shift simulation, four-state
+simulation, clock report, hold-buffer report by cause and corner,
+utilization, the kit's well rules with the macros' own layout, the
+saturation runs by accumulation and by fold, the hand-off checks), each seen
+to fail on a bad input. Reset-domain crossings: a reset of one side of
+either FIFO clears the far side at that side's own clock edges through a
+synchronized request and handshake; the phases run asserts each reset
 before, at and after the edges that take a configuration payload and that
-load a spot word. The four mutant survivors of R07 and R08, and the same four
-changes among the draws of R12 to R14, are recorded with the reason why no port
-can show them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+load a spot word. The four mutant survivors of R07 and R08, and the same
+four changes among the draws of R12 to R14, are recorded with the reason why
+no port can show them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
 The equivalence job of the CI flow lets the netlist take any value where the
 RTL's reference netlist holds an x; `make x-defaults` proves with a SAT
@@ -244,68 +245,64 @@ as black boxes; `make wells` checks the wells with the macros' own layout and
 finds none.
 
 RTL freeze is declared at commit bc58e4e. Each RTL change since names its
-reason (the pending row union_burst_stalls, review finding FR-3, and the two
-reset-domain crossings of the specification) in its commit.
+reason in its commit; the changes after release 1.0 are the patches in
+`eco/`.
 
-Open, each with its figure. The first three are rows of
-`signoff/pending` that release 1.0 carries, the next three those of release
-1.1; the sign-off's checks do not judge them:
+Release 1.0, open, the first four rows of `signoff/pending` (stall and
+flush figures the largest over 25 clock phases, R25); the sign-off's checks
+do not judge them:
 
-- union_burst_stalls. Union bursts beyond the measured bounds still hold the
-  link: a bar over 24 runs ending a frame stalls 76 pix cycles, three zones
-  of 14 runs a row over 36 rows 53, and ten pairs of 24 runs beside a
-  250-record flush 14, with every record exact (the beyond-bounds case,
-  `make beyond-bounds-run`, a listed miss that fails while they stall, at
-  commit fe6b620). Back-to-back folds issue every six cycles, because a fold
-  holds its piece places until its merge. The release carries it because
-  three attempts on the fold queue (R10) reached the bounds above and not
-  beyond; freeing the piece places before the merge is a change of the
-  resolver's ordering that the release does not take.
-- last_row_flush. Review finding FR-4's larger last-row bars lie outside the
-  flush bound: with 250 records, a bar in row 255 over 24 runs of row 254
-  takes a flush of 1,112 cycles, and a run in row 255 uniting 24 roots of
-  row 254 with 24 of the previous frame's row 255 1,256 (beyond-bounds case,
-  commit fe6b620). The frame end waits for the last row's folds at six
-  cycles each, the same cause as above, so the release carries it with the
-  bound stated for a last row inside the frame boundary bound, where the
-  dense run takes 972 cycles (R14).
+- union_burst_stalls. Union bursts hold the link beyond the measured bounds,
+  and at two of the bounds: a bar over 24 runs ending a frame stalls 76 pix
+  cycles, three zones of 14 runs a row over 36 rows 59, ten pairs of 24 runs
+  beside a 250-record flush 14, and the 47-fold run in row 255 155 (160
+  beside the flush), with every record exact (the beyond-bounds case, `make
+  beyond-bounds-run`, a listed miss). At the bounds the pairs of 24 runs
+  stall up to 5 pix cycles at 19 of 25 clock phases, so the dense run of
+  1.0's own bench fails at those phases, and a bar over 4 runs ending a
+  frame stalls up to 6 beside a 250-record flush. Back-to-back folds issue
+  every six cycles, because a fold holds its piece places until its merge,
+  and the pair burst takes 28.8 of the 29 cycles that the 16-beat FIFO
+  absorbs. Three attempts on the fold queue (R10) reached the bounds;
+  release 1.1's change removes these stalls.
+- last_row_flush. With 250 records, a bar in row 255 over 24 runs of row
+  254 takes a flush of 1,112 cycles, and the 47-fold run in row 255 1,256
+  (beyond-bounds case), outside the flush bound, which 1.0 states for a last
+  row inside the frame boundary bound (972 cycles in the dense run, R14).
+- header_reset_abort. When the input FIFO's clear after a pix reset lands
+  between the cycle in which the parser closes a held frame at the next
+  frame header and the cycle in which it starts that frame from the same
+  beat, the held frame goes out as continuing, no abort or series end
+  follows, and its open spots come out later under a trailer of another
+  series: 2 of the 10 scenes of header_reset (`make header-reset-run`, a
+  listed miss, R24).
 - insertion_fast_corner. The fast-corner insertion delays (1.081 to 1.175,
   0.820 to 0.848 and 0.819 to 0.821 ns, R14) lie below the slow-corner
   windows, as the specification expects of these cells; no tree of these
   cells fits both corners' absolute windows, so the release carries the
   figures, with the ratio rule met within 2.0%.
-- eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254
-  united with 24 of the previous frame's row 255), outside the link bounds
-  that the specification derives for 1.1, still stalls the link 23 pix
-  cycles with 24 runs in row 0 (R16, on the RTL of the 32-beat FIFO
-  candidate, commit 7498a81; 39 with the first part of the change alone),
-  about 43 beside a 250-record
-  flush (review model), and before a series end its 250-record flush takes
-  about 1,116 cycles (review model). Its unions hold the resolver about 95
-  core cycles against the 58.9 that the 32-beat input FIFO absorbs; a
-  64-beat FIFO would take the stall away from a flush. The interface limits
-  the pix_ready promise to patterns within the bounds (finding CR-7).
-- eco_cone_structure and eco_edit_size, the other rows of release 1.1 in
-  `signoff/pending` (R20, commit 9ac0875): after repair_design alone the
-  changed logic's worst slack is -2.805 ns at the slow corner, 32% of the
-  period against about 5%, on the resolver's step decode; and the edit
-  removes 19,356 cells of 1.0 and adds 32,258, most of it for endpoints that
-  the comparison's search wrongly counts as changed. Both stand until the
-  next attempt at the ECO; the layout meets the sign-off either way.
-- The block is 48,218 cells against the first estimate of about 31,000,
-  with 11,787 registers against about 6,400 (R14). The first synthesis gave
-  49,697 cells at RUNS_PER_ROW = 24, the lowest accepted value, and the core
-  is sized from that synthesis (specification, section Size): hold
-  multiplexers of registers with an enable, the resolver's held sets, and
-  the closed-root maps and four-record output FIFO that the flush bound
-  needs take the cells the estimate did not count.
+
+Also open, in both releases:
+
+- The block is 48,218 cells in 1.0 and 53,217 in 1.2 against the first
+  estimate of about 31,000 (R14, R26). The first synthesis gave 49,697 cells
+  at RUNS_PER_ROW = 24, the lowest accepted value, and the core is sized
+  from that synthesis (specification, section Size).
 - Two bench scenes that catch loader mutants depend on label numbering and
   cycle timing, which the ports do not show.
+- The bench's twelve runs take about 55 to 73 s together (R24), over the
+  40 s that the sign-off asks of them.
+- The header_reset scenes sample the fault window at ten scattered points,
+  so a fault window much narrower than a core_clk period could fall between
+  them (R24).
 - The block's own share of the chip's IR-drop limit is measured with the
   block fed over all its TopMetal1 pins; the chip top's drop adds to it.
 - The reset-domain crossing fixes rest on their structure: a zero-delay
   simulation cannot show a reset inside a setup window, and the sign-off's
   crossing check does not judge reset-domain crossings.
+- The clock-phase runs (R25) move core_clk over its whole period and tx_clk
+  by at most 1.5 ns against pix_clk; pix_clk and the stimulus keep the
+  testbench's timing.
 
 ## Using the repository
 
@@ -314,8 +311,10 @@ The test command, as CI runs it:
     make ci
 
 It runs the sign-off command's function groups (lock, design, bench, coverage,
-mutants) for release 1.0 and for release 1.1 on the patched copy of the
-sources, the saturation run on the RTL and its failing case, then the flow through placement with its checks (constraints in both
+mutants) for release 1.0 and for release 1.2 on the patched copy of the
+sources, the header_reset case on the patched copy and on a copy without the
+parser change, which must fail, the saturation run on the RTL and its
+failing case, then the flow through placement with its checks (constraints in both
 modes and their bad inputs, equivalence of the placed netlist with the RTL and
 the proof that its x settings are sound, with its bad input, the
 floorplan and scan check and its bad input, the early sign-off run), and ends
@@ -332,9 +331,10 @@ with a pass and fail count.
 | `make own-checks` | scan shift simulation, four-state simulation, clock and hold reports, utilization, the kit's well rules on the GDS with the macros' own layout (`make wells`), the saturation runs on the RTL by accumulation and by fold, the hand-off view checks, each with its failing case |
 | `make beyond-bounds-run` | the patterns beyond the measured bounds on the RTL, a listed miss: it prints each scene's stall cycles and flush length and fails while they miss, and names any other failure as unexpected |
 | `make eco-header-reset-run`, `make eco-header-reset-unmended`, `make header-reset-run` | the pix reset just after a frame header that follows a held frame (case `header_reset`), on the patched copy, on the patched copy without `eco/12_header_taken.patch`, which must fail on its records, and on the 1.0 RTL with the testbench patches alone, which fails while 1.0 keeps the fault; each prints how many scenes took each outcome and how many failed |
-| `make eco-sources`, `make eco-function-checks` | release 1.1: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
-| `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.1: synthesis of the patched copy with 1.0's operator choices, the comparison with 1.0's synthesis, the ECO's seven stages on the routed 1.0 database (databases `build/dace_spf_eco/eco_*.odb`, reports `eco_*.txt` joined in `reports/eco.txt`, the layout picture), its GDS and views, and the equivalence of its netlist with the patched RTL |
-| `make eco-own-checks` | release 1.1: the own checks that concern a layout (scan shift, four-state simulation, clock and hold reports, utilization, well rules, hand-off view checks, each with its failing case) on the ECO layout |
+| `make eco-sources`, `make eco-function-checks` | release 1.2: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
+| `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.2: synthesis of the patched copy with 1.0's operator choices, the comparison with 1.0's synthesis, the ECO's seven stages on the routed 1.0 database (databases `build/dace_spf_eco/eco_*.odb`, reports `eco_*.txt` joined in `reports/eco.txt`, the layout picture), its GDS and views, and the equivalence of its netlist with the patched RTL |
+| `make eco-own-checks` | release 1.2: the own checks that concern a layout (scan shift, four-state simulation, clock and hold reports, utilization, well rules, hand-off view checks, each with its failing case) on the ECO layout |
+| `make clock-phases PHASE_RELEASE=1.0 PHASE_CASE=beyond PHASE_COUNT=24` | one testbench case on the RTL of release 1.0 or 1.2 at drawn phases of core_clk (and small shifts of tx_clk), with each stall window's and bounded flush's smallest and largest figure; `make clock-phases-fails` shows that the summary refuses a log it cannot read |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 `make signoff` runs `signoff/dace_spf.toml` and `signoff/dace_spf_eco.toml`
@@ -359,7 +359,7 @@ figure on the 1.0 database with the scan flops in (`2_scan.odb`) and reports
 the final figure of the ECO layout. The failing cases of the clock and hold
 reports build their stock tree on the placed 1.0 layout. The abstract check
 holds the ECO's abstract to the pins and outline of the routed 1.0 block,
-because the chip top places release 1.1 where 1.0 stood. The saturation
+because the chip top places release 1.2 where 1.0 stood. The saturation
 runs judge the RTL, not a layout, and run on the 1.0 sources only.
 
 Tools needed: the `signoff` command (the project's sign-off, installed on the
