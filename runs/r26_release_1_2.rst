@@ -73,6 +73,6 @@ The clock report, the hold table, the port slacks and the scan chains of
 the README and the integration notes come from these reports.
 
 Not run: ``make eco-equivalence`` (the sign-off's equiv group passed 6 of 6
-against the patched copy's synthesis). The layout picture was drawn by
-``make eco`` in R23 on the same layout; it was not compared with one drawn
-on R26's build.
+against the patched copy's synthesis). ``make signoff`` draws no picture, so
+the committed layout picture is the one that ``make eco`` drew in R23, whose
+DEF this run rebuilt byte for byte.

@@ -50,8 +50,8 @@ release run of release 1.0, wrote with ``--record``; R12's and R13's runs
 wrote the same figures. Before them the file held R07's figures, which R08
 wrote again unchanged. The rows of ``dace_spf_eco`` are those that R26, the
 release run of release 1.2, wrote; R21 and R22 had written those of 1.1,
-and all three wrote the ``dace_spf`` rows unchanged. R21's and R22's slack and DRC columns are the
-ECO's own figures (finish stage); both configurations' sign-off figures are in
+and all three wrote the ``dace_spf`` rows unchanged. The slack and DRC
+columns of R21 to R23 and R26 are the ECO's own figures (finish stage); both configurations' sign-off figures are in
 their records.
 
 Later commits add checks, records and a view, and change no input of the

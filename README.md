@@ -67,8 +67,8 @@ lie below the slow-corner windows, as in 1.0.
 
 ![routed dace_spf, release 1.2](doc/images/dace_spf_eco.png)
 
-The routed block of release 1.2 (run R26), drawn by `make eco`: the 1.0
-layout with the ECO's cells in place. Run-list banks on the north and south
+The routed block of release 1.2, drawn by `make eco` in run R23, whose DEF
+R26 rebuilt byte for byte: the 1.0 layout with the ECO's cells in place. Run-list banks on the north and south
 edges, the parent-table copies and two moment macros in the centre, each
 pair 2.52 um apart, the pixel port on the west and the spot port on the
 east.
