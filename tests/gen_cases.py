@@ -889,6 +889,45 @@ def fold_run_series_end():
     return measurement_end(program)
 
 
+# The scenes of the beyond case as series of their own that end with an empty frame and the series end, with no
+# pix reset, so that tx_clk can take any phase: ten pairs of 24 runs beside the flush of 250 records, and the bar
+# over 24 runs and the 47-fold run in row 255 with 24 runs in row 0 of the next frame, each closing 250 records.
+
+def pairs_flush():
+    program = measurement_start('pairs_flush')
+    empty = program.picture([], 9, 1772)
+    program.frame(1, program.picture(SQUARES, 9, 1771))
+    program.frame(2, empty)
+    stall_free(program, 3, program.picture(pairs(0, 10, 24), 9, 1773))
+    program.bound_flush(FLUSH_BOUND)
+    program.frame(4, empty)
+    program.end_of_series()
+    program.line('stall_end')
+    return measurement_end(program)
+
+
+def bar_row_0_flush():
+    program = measurement_start('bar_row_0_flush')
+    program.frame(1, program.picture(SQUARES, 9, 1781))
+    program.frame(2, program.picture(last_row_bar(RUNS_PER_ROW), 9, 1782))
+    program.frame(3, program.picture(row_0_runs(), 9, 1783))
+    program.bound_flush(FLUSH_BOUND)
+    program.frame(4, program.picture([], 9, 1784))
+    program.end_of_series()
+    return measurement_end(program)
+
+
+def fold_run_row_0_end():
+    program = measurement_start('fold_run_row_0_end')
+    fold_run_frames(program, 1, SQUARES, 1791)
+    program.frame(3, program.picture(row_0_runs(), 9, 1793))
+    program.bound_flush(FLUSH_BOUND)
+    program.frame(4, program.picture([], 9, 1794))
+    program.end_of_series()
+    program.line('stall_end')
+    return measurement_end(program)
+
+
 # Review scenes of the release 1.1 change, whose records are exact on release 1.0 as well. A fold cuts record a
 # only where no accumulation reaches it first, which is where a run unites a young root of the row above with old
 # roots of the previous frame whose labels fall from left to right. An old root that the run's own accumulation
@@ -1470,7 +1509,8 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, labels, overflow, dense, config, series, resets, phases, scan, saturation,
                   saturation_fold, beyond, beyond_burst, beyond_last_row, fold_order, header_reset, pair_bound,
-                  bar_flush_row_0, fold_run_flush, fold_run_row_0, fold_run_row_0_flush, fold_run_series_end):
+                  bar_flush_row_0, fold_run_flush, fold_run_row_0, fold_run_row_0_flush, fold_run_series_end,
+                  pairs_flush, bar_row_0_flush, fold_run_row_0_end):
         build()
 
 
