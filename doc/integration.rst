@@ -256,28 +256,29 @@ Limits of release 1.0
 =====================
 
 The release carries four open items, each with its figure; the top should
-plan for them. Each stall and flush figure is the largest over 25 phases of
-core_clk against pix_clk and tx_clk (run R25).
+plan for them. Each stall and flush figure is the largest seen over phases
+of core_clk and tx_clk against pix_clk (runs R25 and R27).
 
 * Link backpressure. Inside the bounds of the specification's throughput
   section (pairs of rows of up to 24 runs, three zones of up to 13 runs a
   row, a bar over at most 4 runs ending a frame, pairs of up to 18 runs
   beside a flush of 250 records) pix_ready stays high at 250 Mpixel/s, with
-  two exceptions: pairs of 24 runs stall up to 5 pix cycles at some phases
-  of core_clk, and beside a 250-record flush the bar over 4 runs stalls up
-  to 6 pix cycles. Beyond the bounds pix_ready falls while the resolver's
-  folds drain, and every record stays exact: 76 pix cycles for a bar over 24
-  runs ending a frame, 59 for three zones of 14 runs a row over 36 rows, 14
-  for ten pairs of 24 runs beside a 250-record flush (the testbench's
-  beyond-bounds case), and 155 for a run in row 255 that unites 24 roots of
-  row 254 with 24 of the previous frame's row 255, with 24 runs in row 0 of
-  the next frame (160 beside a 250-record flush). The pixel receiver must therefore honour pix_ready at all
-  times, as the interface specification requires.
+  two exceptions: pairs of 24 runs stall up to 8 pix cycles, and beside a
+  250-record flush the bar over 4 runs stalls up to 6 pix cycles. Beyond the
+  bounds pix_ready falls while the resolver's folds drain, and every record
+  stays exact: 76 pix cycles for a bar over 24 runs ending a frame, 59 for
+  three zones of 14 runs a row over 36 rows, 15 for ten pairs of 24 runs
+  beside a 250-record flush (the testbench's beyond-bounds case), and 155 for
+  a run in row 255 that unites 24 roots of row 254 with 24 of the previous
+  frame's row 255, with 24 runs in row 0 of the next frame (160 beside a
+  250-record flush). The pixel receiver must therefore honour pix_ready at
+  all times, as the interface specification requires.
 * Flushes over the 1,100-cycle bound. The bound holds for a last row inside
   the frame boundary bound (972 cycles with 250 records in run R14's dense
-  run). A bar in row 255 over 24 runs of row 254 gives 1,112 cycles with 250
-  records, and a run in row 255 that unites 24 roots of row 254 with 24 of
-  the previous frame's row 255 gives 1,256 (beyond-bounds case). Every
+  run). A bar in row 255 over 24 runs of row 254 gives 1,116 cycles with 250
+  records and up to 24 runs in row 0 of the next frame, and a run in row 255
+  that unites 24 roots of row 254 with 24 of the previous frame's row 255
+  gives 1,260 with the same (beyond-bounds case and R27's cases). Every
   record of these cases stays exact; the flush only ends later.
 * A pix reset just after a frame header that follows a held frame. When the
   input FIFO's clear lands between the cycle in which the parser closes the
@@ -443,8 +444,8 @@ must keep its drop at each instance's pins within 2.89%.
 Limits of release 1.2
 =====================
 
-Each stall and flush figure below is the largest over 25 phases of core_clk
-against pix_clk and tx_clk (run R25).
+Each stall and flush figure below is the largest seen over phases of
+core_clk and tx_clk against pix_clk (runs R25 and R27).
 
 * Link backpressure. Release 1.2 keeps pix_ready high at the full link rate
   for the union patterns within its bounds (specification, section "Input
@@ -459,7 +460,7 @@ against pix_clk and tx_clk (run R25).
 * Flushes. Every bounded flush of the bench's beyond-bounds scenes ends
   within 1,100 core cycles, the longest 1,047 for the 47-fold run in row 255
   beside 24 runs in row 0. Before a series end the same run gives a flush
-  of 1,125 cycles, outside the bound, and the first rows of the next series
+  of 1,126 cycles, outside the bound, and the first rows of the next series
   stall pix_ready 68 pix cycles.
 * Fast-corner insertion delays, as for 1.0: the fast-corner delays lie
   below the slow-corner windows, with the ratios within 2.2%.

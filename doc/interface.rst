@@ -61,8 +61,8 @@ pix_ready stays high after the first header. Beyond those bounds pix_ready
 can fall for a bounded time, about three core cycles for each fold of one run
 beyond what the fold queue and the input FIFO absorb, and no beat or record
 is lost. Release 1.0 stalls at two of its own bounds: pairs of rows of 24
-runs up to 5 pix cycles at some clock phases, and a bar over 4 runs ending a
-frame up to 6 beside a 250-record flush.
+runs up to 8 pix cycles, and a bar over 4 runs ending a frame up to 6 beside
+a 250-record flush.
 
 Spot port
 ---------

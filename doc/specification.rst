@@ -964,24 +964,24 @@ the cycles that the 16-beat input FIFO absorbs.
    ==================  ====================  ==============  ====================
    pattern             budget                bound           measured stalls
    ==================  ====================  ==============  ====================
-   pair of rows        8k - 2 a pair         k = 24, p = 4   up to 5 at k = 24
+   pair of rows        8k - 2 a pair         k = 24, p = 4   up to 8 at k = 24
    three zones         8k - 2 a row          k = 13, p = 4   0 at k = 13, 48 at
                                                              k = 14, 621 at 21
    pair beside a       8k - 2 and about 64   k = 18, p = 4   0 at k = 18, 4 at
    250-record flush    reads a pair                          k = 20, 10 at 24
    ==================  ====================  ==============  ====================
 
-Stall and flush figures from the testbench are the largest over 25 phases
-of core_clk against pix_clk and tx_clk (run R25, ``make clock-phases``).
-The figures beyond the bounds in this table were measured during the design
-review at one phase, with stimuli outside the testbench, over row counts
-that it does not record. The testbench's beyond-bounds case (``make
-beyond-bounds-run``, a listed miss that fails while these patterns stall)
-repeats them with committed stimuli: three zones of 14 runs a row over 36
-rows stall up to 59 cycles (36 rows is the most that 512 labels hold), ten
-pairs of 24 runs beside the 250-record flush stall 14 and the flush takes up
-to 976 cycles, and a bar over 24 runs ending a frame stalls 76. Every record
-stays exact.
+Stall and flush figures from the testbench are the largest seen over phases
+of core_clk and tx_clk against pix_clk (runs R25 and R27, ``make
+clock-phases``). The figures beyond the bounds in this table were measured
+during the design review at one phase, with stimuli outside the testbench,
+over row counts that it does not record. The testbench's beyond-bounds case
+(``make beyond-bounds-run``, a listed miss that fails while these patterns
+stall) repeats them with committed stimuli: three zones of 14 runs a row
+over 36 rows stall up to 59 cycles (36 rows is the most that 512 labels
+hold), ten pairs of 24 runs beside the 250-record flush stall 15 and the
+flush takes up to 980 cycles, and a bar over 24 runs ending a frame stalls
+76. Every record stays exact.
 
 In the pair pattern a row of k runs that each take a new label is followed by
 a bar that unites them, and the pairs alternate between the ends of the row.
@@ -989,9 +989,8 @@ The bar's folds wait while the next row's runs pass and drain in the rest of
 the pair, so Q is 0 when the next bar starts, the queue holds k - 1 <=
 FOLD_QUEUE_DEPTH + 1 and the burst gives 28.8 cycles at k = 24, against the
 29 that the FIFO absorbs, so a fraction of a cycle of clock phase decides
-whether the link stalls. Over 25 phases the 21 pairs stall up to 5 pix
-cycles, at 19 of them. The budget, 190 of 235.52 cycles at k = 24, holds
-with room.
+whether the link stalls. The 21 pairs stall up to 8 pix cycles. The budget,
+190 of 235.52 cycles at k = 24, holds with room.
 
 In the three-zone pattern every row holds k one-pixel runs four columns apart
 and a bar. Zone z covers columns 84z to 84z + 83. Row y holds its runs in zone
@@ -1038,9 +1037,11 @@ requirement that the link sees no backpressure. The bounds of release 1.1
 are given under `Link bounds of release 1.1`_.
 
 The testbench checks the pair bound with no link stall cycle allowed, on a
-frame that follows an empty frame and is followed by one (the ``dense`` run).
-Release 1.0 passes that run at the testbench's own clock phase and fails it
-at 19 of the 25 phases of R25; release 1.2 passes at all 25.
+frame that follows an empty frame and is followed by one (the ``dense``
+run). The testbench's core_clk runs at 8.696 ns, since the simulator rounds
+its half period to 1 ps, and there release 1.0 passes that run. At the
+nominal 8.695 ns release 1.0 fails it at every phase tried (R27), and
+release 1.2 passes it at all of them.
 Rows 100 to 141 hold 21 pairs of one-pixel runs four columns apart and their
 bars.
 
@@ -1110,12 +1111,13 @@ behind a bar over four runs in row 255 to the bound, and it takes 972
 cycles (the sign-off's bench group alone at commit ba1e51a, and release run R14).
 
 Larger bars in the last row are outside the bound of release 1.0 (release
-1.1 removes the condition, see `Flush bound of release 1.1`_). With 250 records, a bar
-in row 255 over 24 runs of row 254 gives a flush of 1,112 cycles, and a run in
-row 255 that unites 24 one-pixel roots of row 254 with 24 of the previous
-frame's row 255 (47 folds) 1,256 cycles (the testbench's beyond-bounds case,
-``make beyond-bounds-run``; the design review measured 1,111 and 1,254 with
-earlier stimuli).
+1.1 removes the condition, see `Flush bound of release 1.1`_). With 250
+records, a bar in row 255 over 24 runs of row 254 gives a flush of 1,116
+cycles with up to 24 runs in row 0 of the next frame, and a run in row 255
+that unites 24 one-pixel roots of row 254 with 24 of the previous frame's
+row 255 (47 folds) 1,260 cycles with the same (the testbench's beyond-bounds
+case, ``make beyond-bounds-run``, and the measurement cases of R27; the
+design review measured 1,111 and 1,254 with earlier stimuli).
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk with its third register, four reads and a
@@ -1502,11 +1504,12 @@ R14, within the bound without a condition on the last row (review model 969).
 
 Behind the run with 47 folds in row 255, the frame end waits for its unions
 (about 95 cycles), so the flush of 250 records takes about 972 - 23 + 95 =
-1,044 cycles (model 1,038; measured 1,047 with 24 runs in row 0; 1.0: 1,256),
+1,044 cycles (model 1,038; measured up to 1,045, and 1,047 with 24 runs in
+row 0; 1.0: 1,256 and 1,260),
 within the bound. At a series end the frame end waits for the fold queue as
 in 1.0, and the folds drain at three cycles each. The same run before a
 series end gives about 1,044 + 3 x 24 = 1,116 cycles (model 1,114; measured
-1,125) and stays outside the bound, and the first rows of the next series
+1,126) and stays outside the bound, and the first rows of the next series
 then stall the link 68 pix cycles. A bar over 24 runs before a series end
 gives about 1,042 (model) and lies inside the bound.
 
@@ -1564,8 +1567,8 @@ was 1,044 core cycles, the 47-fold run in row 255, as `Flush bound of
 release 1.1`_ derives (about 1,044). The workload, dense and overflow runs
 gave 0 and 916, 0, and 66, as in 1.0. Lines and branches were covered at
 99.655% and 99.123%, and the mutant draw caught 26 of 30, the four survivors
-being those of 1.0. Over 25 clock phases the beyond-bounds windows stay at 0
-stall cycles on the RTL of release 1.2 (run R25).
+being those of 1.0. At every clock phase tried the beyond-bounds windows stay
+at 0 stall cycles on the RTL of release 1.2 (runs R25 and R27).
 
 The release run of release 1.2, R26 (commit ebc9543), ran the bench of the
 patched copy on the RTL and on its netlists within the whole sign-off of the
@@ -1581,8 +1584,8 @@ count without the macros.
 What the change leaves. The run with 47 folds stays outside the link bounds
 above and stalls the link (23 pix cycles with 24 runs in row 0, 29 beside a
 250-record flush), and before a series end its flush stays outside the bound
-(1,125 cycles, with 68 stall cycles in the first rows of the next series),
-the largest figures over 25 clock phases (R25). Both are open items.
+(1,126 cycles, with 68 stall cycles in the first rows of the next series),
+the largest figures seen over clock phases (R25, R27). Both are open items.
 
 Change for release 1.2
 ======================

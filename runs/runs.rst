@@ -37,6 +37,7 @@ column.
    `R24 <r24_header_reset_case.rst>`_          0f53030  testbench             n/a       n/a       n/a        n/a       n/a    n/a
    `R25 <r25_clock_phases.rst>`_               4cba39d  testbench, phases     n/a       n/a       n/a        n/a       n/a    n/a
    `R26 <r26_release_1_2.rst>`_                ebc9543  SIGNOFF PASS, 1.2     +0.435    0.000     +0.032     n/a       0      2,816,202
+   `R27 <r27_nominal_phases.rst>`_             06d1ef6  testbench, phases     n/a       n/a       n/a        n/a       n/a    n/a
    ==========================================  =======  ====================  ========  ========  =========  ========  =====  ==========
 
 Areas include the ten macros (1,377,782 um2); R01's, R10's, R15's and R16's (the input FIFO of 32 beats) are areas at

@@ -76,9 +76,9 @@ east.
 ## Release 1.2: targets and results
 
 The figures come from run R26 at commit ebc9543; stall and flush figures
-outside the bench's runs are the largest over 25 clock phases (R25), and
-the pix-reset case is R24's. Timing figures marked "flow" are the ECO's own
-after extraction; the sign-off's slack check, with its own extraction,
+outside the bench's runs are the largest seen over clock phases (R25, R27),
+and the pix-reset case is R24's. Timing figures marked "flow" are the ECO's
+own after extraction; the sign-off's slack check, with its own extraction,
 passed in both modes at every corner. The goals of the ECO's configuration
 are the figures that the patched bench prints in its beyond-bounds scenes.
 
@@ -90,8 +90,8 @@ are the figures that the patched bench prints in its beyond-bounds scenes.
 | insertion delay, fast corner | windows set at the slow corner; ratio across trees within 10% | 1.096 to 1.235, 0.788 to 0.873, 0.819 to 0.821 ns; ratios agree within 2.2% | R26 (clock report) | ratio met, absolute window open by design |
 | skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.291 (0.576 with the macro pins), 0.202, 0.004 ns at slow | R26 (clock report) | met |
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 1.43% in the layout; needed 0.18% at slow and 0.19% at fast (table below) | R26 (hold report) | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0) at every one of 25 clock phases, and in the workload and dense runs; the 47-fold run in row 255 stalls 23 pix cycles, 29 beside a 250-record flush | bench of the patched copy, R26; R25 | goal met; met inside the 1.2 bounds, the 47-fold run open (eco_fold_run_stall) |
-| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (goal at most 1,100), 1,047 over 25 phases; 916 in the workload run; the 47-fold run before a series end 1,125 | bench of the patched copy, R26; R25 | met inside the bounds, the series end of the 47-fold run open |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the beyond-bounds scenes (goal at most 0) at every clock phase tried, and in the workload and dense runs; the 47-fold run in row 255 stalls 23 pix cycles, 29 beside a 250-record flush | bench of the patched copy, R26; R25, R27 | goal met; met inside the 1.2 bounds, the 47-fold run open (eco_fold_run_stall) |
+| flush | at most 1,100 core cycles | longest bounded flush of the beyond-bounds scenes 1,044 (goal at most 1,100), 1,047 over clock phases; 916 in the workload run; the 47-fold run before a series end 1,126 | bench of the patched copy, R26; R25, R27 | met inside the bounds, the series end of the 47-fold run open |
 | pix reset after a held frame's header | abort or series end sent, held spots sent before the series' last trailer | 0 of 10 scenes of header_reset fail (2 of 10 without the change) | R24, bench of R26 | met |
 | frozen layout | ports, pins, pin order and outline of 1.0 | 0 changes to each; 31,407 cells added, 18,296 removed, 0 resized, 0 moved, 67,356 nets rerouted | R26 ([frozen]) | met |
 | outline | 1.6:1; at most 4,983,200 um2 | 2,788.32 x 1,742.58 um, 4,858,871 um2 (1.0's) | R26 (goals) | met |
@@ -148,7 +148,7 @@ below, and those that the sign-off's checks do not judge stand in
 | skew | 0.6 ns core_clk; 0.5 ns pix_clk, tx_clk | 0.219 (0.486 with the macro pins), 0.047, 0.005 ns at slow | R14 (clock report) | met |
 | hold buffers | under 8% of standard-cell area, by cause at each corner | 0.65% in the layout; needed 0.22% at slow and 0.24% at fast (table below) | R14 (hold report) | met |
 | port budgets | 6.4 / 7.2 ns pixel port, 3.6 / 3.2 ns spot port, 12 ns scan | in the constraints against the mean clock arrival; sign-off sdc and slack checks pass | R14 | met |
-| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds, at the testbench's clock phase; 66 in the overflow run, all while pix_ready is low around its pix resets; over 25 clock phases the pairs of 24 runs stall up to 5 pix cycles and a bar over 4 runs beside a 250-record flush up to 6 | bench, R14; R25 | open at two bounds and beyond them, see below |
+| link backpressure | none at 250 Mpixel/s | 0 stall cycles in the workload run and in the dense run at the measured bounds, in the testbench (core_clk at 8.696 ns, one phase); 66 in the overflow run, all while pix_ready is low around its pix resets; over clock phases at the nominal periods the pairs of 24 runs stall up to 8 pix cycles and a bar over 4 runs beside a 250-record flush up to 6 | bench, R14; R25, R27 | open at two bounds and beyond them, see below |
 | flush | at most 1,100 core cycles | 916 (workload run, 235 records); 971 for 250 records beside dense unions (dense run); 972 for 250 records behind a bar over four runs in row 255 (dense run) | bench, R14 | met inside the bounds; beyond them open, see below |
 | outline | 1.6:1, long along the data flow; at most 4,983,200 um2 (the outline at RTL freeze) | 2,788.32 x 1,742.58 um (1.600:1), 4,858,871 um2 | R14 (goals) | met |
 | starting utilization | 53% | 53.0% at the floorplan, 55.1% at the end | R14 (utilization) | met |
@@ -173,8 +173,8 @@ delay; the rest is margin that the repair added.
 ## What is closed and what is open
 
 The state at commit ebc9543, the 1.2 release commit, with the figures of
-runs R26 (both releases), R24 and R25; later commits change records and
-documents only.
+runs R26 (both releases), R24, R25 and R27; later commits change records,
+documents and the clock-phase runs' scripts and cases only.
 
 Release 1.2, closed: the parser takes the frame header that closes a held
 frame in the same cycle, so a pix reset can no longer withdraw it, with the
@@ -188,20 +188,20 @@ and the clock tree; its GDS and views with the pins and outline of 1.0; its
 own sign-off configuration with the [frozen] table and the two goals, both
 met; the whole sign-off of both configurations and the own checks on both
 layouts in one command from a clean checkout beside the locked limits
-(R26). The beyond-bounds scenes of 1.0 see no stall at any of 25 clock
-phases (R25).
+(R26). The beyond-bounds scenes of 1.0 see no stall at any clock phase
+tried (R25, R27).
 
 Release 1.2, open, each a row of `signoff/pending` with its figure:
 
-- eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254
-  united with 24 of the previous frame's row 255), outside the link bounds
-  that the specification derives for 1.1, stalls the link 23 pix cycles
-  with 24 runs in row 0 and 29 beside a 250-record flush, and before a
-  series end its 250-record flush takes 1,125 cycles and the next series'
-  first rows stall 68 (largest over 25 clock phases, R25). Its unions hold
-  the resolver about 95 core cycles against the 58.9 that the 32-beat input
-  FIFO absorbs. The interface limits the pix_ready promise to patterns
-  within the bounds.
+- eco_fold_run_stall. The 47-fold run in row 255 (24 roots of row 254 united
+  with 24 of the previous frame's row 255), outside the link bounds that the
+  specification derives for 1.1, stalls the link 23 pix cycles with 24 runs
+  in row 0 and 29 beside a 250-record flush, and before a series end its
+  250-record flush takes 1,126 cycles and the next series' first rows stall
+  68 (largest seen over clock phases, R25, R27). Its unions hold the
+  resolver about 95 core cycles against the 58.9 that the 32-beat input FIFO
+  absorbs. The interface limits the pix_ready promise to patterns within the
+  bounds.
 - eco_cone_structure. After repair_design alone the changed logic's worst
   slack is -2.236 ns at the slow corner, 26% of the period against about 5%,
   on the flush queue head and the resolver's run count (R23); the repairs
@@ -249,26 +249,27 @@ reason in its commit; the changes after release 1.0 are the patches in
 `eco/`.
 
 Release 1.0, open, the first four rows of `signoff/pending` (stall and
-flush figures the largest over 25 clock phases, R25); the sign-off's checks
-do not judge them:
+flush figures the largest seen over clock phases, R25, R27); the sign-off's
+checks do not judge them:
 
 - union_burst_stalls. Union bursts hold the link beyond the measured bounds,
   and at two of the bounds: a bar over 24 runs ending a frame stalls 76 pix
   cycles, three zones of 14 runs a row over 36 rows 59, ten pairs of 24 runs
-  beside a 250-record flush 14, and the 47-fold run in row 255 155 (160
+  beside a 250-record flush 15, and the 47-fold run in row 255 155 (160
   beside the flush), with every record exact (the beyond-bounds case, `make
   beyond-bounds-run`, a listed miss). At the bounds the pairs of 24 runs
-  stall up to 5 pix cycles at 19 of 25 clock phases, so the dense run of
-  1.0's own bench fails at those phases, and a bar over 4 runs ending a
-  frame stalls up to 6 beside a 250-record flush. Back-to-back folds issue
+  stall up to 8 pix cycles, so at the nominal core_clk period the dense run
+  of 1.0's own bench fails at every phase tried (R27), and a bar over 4 runs
+  ending a frame stalls up to 6 beside a 250-record flush. Back-to-back folds issue
   every six cycles, because a fold holds its piece places until its merge,
   and the pair burst takes 28.8 of the 29 cycles that the 16-beat FIFO
   absorbs. Three attempts on the fold queue (R10) reached the bounds;
   release 1.1's change removes these stalls.
-- last_row_flush. With 250 records, a bar in row 255 over 24 runs of row
-  254 takes a flush of 1,112 cycles, and the 47-fold run in row 255 1,256
-  (beyond-bounds case), outside the flush bound, which 1.0 states for a last
-  row inside the frame boundary bound (972 cycles in the dense run, R14).
+- last_row_flush. With 250 records and up to 24 runs in row 0 of the next
+  frame, a bar in row 255 over 24 runs of row 254 takes a flush of 1,116
+  cycles, and the 47-fold run in row 255 1,260 (beyond-bounds case and
+  R27's cases), outside the flush bound, which 1.0 states for a last row
+  inside the frame boundary bound (972 cycles in the dense run, R14).
 - header_reset_abort. When the input FIFO's clear after a pix reset lands
   between the cycle in which the parser closes a held frame at the next
   frame header and the cycle in which it starts that frame from the same
@@ -300,8 +301,13 @@ Also open, in both releases:
 - The reset-domain crossing fixes rest on their structure: a zero-delay
   simulation cannot show a reset inside a setup window, and the sign-off's
   crossing check does not judge reset-domain crossings.
-- The clock-phase runs (R25) move core_clk over its whole period and tx_clk
-  by at most 1.5 ns against pix_clk; pix_clk and the stimulus keep the
+- The testbench runs core_clk at 8.696 ns, since the simulator rounds its
+  half period of 4.3475 ns to 1 ps, so the bench's runs of both releases
+  see the core phase drift 1 ps a cycle against pix_clk. The clock-phase
+  runs place each edge at the nominal 8.695 ns (R27); there release 1.0's
+  dense run fails at every phase tried, and release 1.2's passes.
+- The clock-phase runs move core_clk and tx_clk over their whole periods
+  against pix_clk, at 56 phases in R27; pix_clk and the stimulus keep the
   testbench's timing.
 
 ## Using the repository
@@ -334,7 +340,7 @@ with a pass and fail count.
 | `make eco-sources`, `make eco-function-checks` | release 1.2: the frozen sources with the patches of `eco/` applied, and the function groups of its sign-off configuration on them |
 | `make eco`, `make eco-gds`, `make eco-views`, `make eco-equivalence` | release 1.2: synthesis of the patched copy with 1.0's operator choices, the comparison with 1.0's synthesis, the ECO's seven stages on the routed 1.0 database (databases `build/dace_spf_eco/eco_*.odb`, reports `eco_*.txt` joined in `reports/eco.txt`, the layout picture), its GDS and views, and the equivalence of its netlist with the patched RTL |
 | `make eco-own-checks` | release 1.2: the own checks that concern a layout (scan shift, four-state simulation, clock and hold reports, utilization, well rules, hand-off view checks, each with its failing case) on the ECO layout |
-| `make clock-phases PHASE_RELEASE=1.0 PHASE_CASE=beyond PHASE_COUNT=24` | one testbench case on the RTL of release 1.0 or 1.2 at drawn phases of core_clk (and small shifts of tx_clk), with each stall window's and bounded flush's smallest and largest figure; `make clock-phases-fails` shows that the summary refuses a log it cannot read |
+| `make clock-phases PHASE_RELEASE=1.0 PHASE_CASE=beyond PHASE_COUNT=48 PHASE_TX_RANGE=4.0` | one testbench case on the RTL of release 1.0 or 1.2 at the nominal core_clk period and at drawn phases of core_clk and tx_clk (tx_clk within PHASE_TX_RANGE ns, 1.5 unless set), or at the phases that `PHASE_GIVEN` lists as delays after the first frame header, with each stall window's and bounded flush's smallest and largest figure; `make clock-phases-fails` shows that the summary refuses a log it cannot read |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases and their expected records from the reference model |
 
 `make signoff` runs `signoff/dace_spf.toml` and `signoff/dace_spf_eco.toml`
