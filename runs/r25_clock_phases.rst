@@ -9,8 +9,11 @@ and tb/) and of release 1.2 (the copy that ``make eco-sources`` patches with
 every patch in eco/, 12_header_taken.patch included). Every run used the
 scripts and cases of commit 4cba39d on the sources of commit 287d540, that
 is without ``eco/31_outcome_forms.patch``, which only adds the choice of
-forms to the testbench (R24), in the simulator, one run at a time, with the nominal
-periods and spot_ready high. No layout or netlist was run.
+forms to the testbench (R24), in the simulator, one run at a time, with the
+testbench's clock periods and spot_ready high. No layout or netlist was run.
+The testbench's core_clk runs at 8.696 ns, since each half period of the
+nominal 8.695 ns is rounded to 1 ps, and the phase copy kept that; R27 reran
+these scenes at 8.695 ns and with tx_clk at any phase.
 
 ``make clock-phases`` runs one case on one release's RTL at PHASE_COUNT
 phases. It copies the testbench into the build folder with the start of

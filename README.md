@@ -260,10 +260,10 @@ checks do not judge them:
   beyond-bounds-run`, a listed miss). At the bounds the pairs of 24 runs
   stall up to 8 pix cycles, so at the nominal core_clk period the dense run
   of 1.0's own bench fails at every phase tried (R27), and a bar over 4 runs
-  ending a frame stalls up to 6 beside a 250-record flush. Back-to-back folds issue
-  every six cycles, because a fold holds its piece places until its merge,
-  and the pair burst takes 28.8 of the 29 cycles that the 16-beat FIFO
-  absorbs. Three attempts on the fold queue (R10) reached the bounds;
+  ending a frame stalls up to 6 beside a 250-record flush. Back-to-back
+  folds issue every six cycles, because a fold holds its piece places until
+  its merge, and the pair burst takes 28.8 of the 29 cycles that the 16-beat
+  FIFO absorbs. Three attempts on the fold queue (R10) reached the bounds;
   release 1.1's change removes these stalls.
 - last_row_flush. With 250 records and up to 24 runs in row 0 of the next
   frame, a bar in row 255 over 24 runs of row 254 takes a flush of 1,116
