@@ -27,9 +27,9 @@ the simulator rounds each delay to the 1 ps precision, so core_clk runs at
    edge 100001 at 869605.6480
 
 Against pix_clk the core phase then drifts 1 ps a cycle, about 30 ns over a
-frame, so a run passes every relation many times and the start of core_clk
-alone decides little. R25 ran at this period and moved tx_clk by at most
-1.5 ns.
+frame, so the relation of the clocks at each event of a scene differs from
+the one at the nominal period. R25 ran at this period and moved tx_clk by at
+most 1.5 ns, so its figures belong to 8.696 ns.
 
 Fix
 ---
@@ -60,7 +60,8 @@ release 1.0 the cases were pair_bound, pairs_flush, bar_row_0_flush,
 fold_run_row_0_end, beyond, fold_run_flush, bar_flush_row_0, fold_run_row_0,
 fold_run_row_0_flush, fold_run_series_end and dense. On release 1.2 they were
 the same without beyond, with beyond_burst and beyond_last_row. Every run
-ended with every record checked. Nothing failed but the stall windows.
+ended with every record checked, and nothing failed but stall windows and
+flush bounds.
 
 Release 1.0
 -----------
