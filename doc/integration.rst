@@ -278,8 +278,9 @@ of core_clk and tx_clk against pix_clk (runs R25 and R27).
   run). A bar in row 255 over 24 runs of row 254 gives 1,116 cycles with 250
   records and up to 24 runs in row 0 of the next frame, and a run in row 255
   that unites 24 roots of row 254 with 24 of the previous frame's row 255
-  gives 1,260 with the same (beyond-bounds case and R27's cases). Every
-  record of these cases stays exact; the flush only ends later.
+  gives 1,260 with the same (R27; 1,112 and 1,256 with row 0 empty in the
+  beyond-bounds case). Every record of these cases stays exact; the flush
+  only ends later.
 * A pix reset just after a frame header that follows a held frame. When the
   input FIFO's clear lands between the cycle in which the parser closes the
   held frame and the cycle in which it starts the next, the held frame goes

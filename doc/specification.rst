@@ -1115,9 +1115,10 @@ Larger bars in the last row are outside the bound of release 1.0 (release
 records, a bar in row 255 over 24 runs of row 254 gives a flush of 1,116
 cycles with up to 24 runs in row 0 of the next frame, and a run in row 255
 that unites 24 one-pixel roots of row 254 with 24 of the previous frame's
-row 255 (47 folds) 1,260 cycles with the same (the testbench's beyond-bounds
-case, ``make beyond-bounds-run``, and the measurement cases of R27; the
-design review measured 1,111 and 1,254 with earlier stimuli).
+row 255 (47 folds) 1,260 cycles with the same (the measurement cases of
+R27). The testbench's beyond-bounds case (``make beyond-bounds-run``) holds
+both with row 0 empty, 1,112 and 1,256 cycles; the design review measured
+1,111 and 1,254 with earlier stimuli.
 
 Four slots keep the port busy. A slot is reused after one core write, a
 pointer crossing into tx_clk with its third register, four reads and a

@@ -76,8 +76,8 @@ clock-phases: $(PHASE_LOGS)
 
 # The summary must refuse phase 0's log with a flush line it cannot read, with the run's end cut off, with a bounded
 # flush missing, with a stall line missing and without the first frame header's time, and a phase whose delays
-# differ from those given. Without goals a quiet window prints nothing, so the last edit needs a
-# case of several windows (the beyond case) or one with goals.
+# differ from those given. Without goals a quiet window prints nothing, so the stall_missing edit needs a case of
+# several windows (the beyond case) or one with goals.
 PHASE_FAILS := $(PHASE_RUNS)/fails
 clock-phases-fails: $(PHASE_RUNS)/phase_0.log
 	@failed=0; for kind in unreadable unended flush_missing stall_missing header_missing delay_mismatch; do \

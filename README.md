@@ -267,9 +267,10 @@ checks do not judge them:
   release 1.1's change removes these stalls.
 - last_row_flush. With 250 records and up to 24 runs in row 0 of the next
   frame, a bar in row 255 over 24 runs of row 254 takes a flush of 1,116
-  cycles, and the 47-fold run in row 255 1,260 (beyond-bounds case and
-  R27's cases), outside the flush bound, which 1.0 states for a last row
-  inside the frame boundary bound (972 cycles in the dense run, R14).
+  cycles, and the 47-fold run in row 255 1,260 (R27's measurement cases;
+  1,112 and 1,256 with row 0 empty in the beyond-bounds case), outside the
+  flush bound, which 1.0 states for a last row inside the frame boundary
+  bound (972 cycles in the dense run, R14).
 - header_reset_abort. When the input FIFO's clear after a pix reset lands
   between the cycle in which the parser closes a held frame at the next
   frame header and the cycle in which it starts that frame from the same
